@@ -1,0 +1,37 @@
+include = "signoff/fre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fre/1_synth.v"
+odb = "build/fre/6_final.odb"
+gds = "build/fre/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fre_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/fre_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fre_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/fre_capture.sdc"]
+
+# macro model with a correct write and fault injection for the BIST runs
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# scan is stitched in the placement stage
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out gating are added after synthesis"
