@@ -1,0 +1,402 @@
+# Clock trees, then setup and hold repair at SS and FF
+
+# Repair sees the slow and the fast corner in one session, so hold is mended
+# at FF in the same pass that keeps setup at SS.
+set ::env(CORNERS) "ss ff"
+source [file join [file dirname [info script]] common.tcl]
+
+set run_start [clock seconds]
+set step_start $run_start
+set step_times {}
+proc step_done {name} {
+  global step_start step_times
+  set now [clock seconds]
+  lappend step_times [list $name [expr {$now - $step_start}]]
+  set step_start $now
+}
+
+read_database $build_dir/4_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# clock structure
+set group_muxes {}
+set clock_cells {}
+set delay_cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set master [$inst getMaster]
+  if {[regexp {^u_clocking\.g_group\[(\d)\]\.u_group_mux\.u_mux$} $name -> group]} {
+    dict set group_muxes $group $inst
+  } elseif {$name eq "u_clocking.u_ring_mux.u_mux"} {
+    dict set group_muxes ring $inst
+  }
+  if {[regexp {^u_clocking\.(g_group|g_shift|u_ring_mux)} $name] && ![string match SDF* [$master getName]]} {
+    lappend clock_cells $inst
+  } elseif {[regexp {^u_clocking\.u_(scan|ring)_delay\.} $name]} {
+    lappend delay_cells $inst
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend clock_cells $inst
+  } elseif {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[dict size $group_muxes] != 5} {
+  error "found clock muxes for [dict keys $group_muxes], expected groups 0 to 3 and ring"
+}
+
+# The tree builder sees the functional clocks alone. With scan_clk defined it
+# would also buffer the shift delay line and the nets between the muxes.
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# The delay line keeps its cells and wires as drawn.
+foreach inst $delay_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
+# The tree builder moves a clock mux to the middle of its sinks. Locked, the
+# muxes stay beside the clock pins at the south, and each group's trunk lies
+# behind its mux, where core_clk and scan_clk share it.
+foreach inst $clock_cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# The tree builder would give the macros a tree of their own, clocked well
+# before the flops, so their clock pins join the register tree afterwards.
+set macro_clocks {}
+foreach inst $macros {
+  set iterm [$inst findITerm clk]
+  lappend macro_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+step_done "setup"
+
+# clock trees
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+step_done "clock tree synthesis"
+
+# sinks below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match SDF* [$master getName]]} {
+      lappend sinks $iterm
+    } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Rising clock arrival at a pin, early and late, in ps.
+proc clock_arrival {pin clock corner} {
+  tee -variable text -quiet [list report_arrival -scene $corner $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# late arrivals at SS, early ones at FF
+proc arrivals {iterms clock corner} {
+  set side [expr {$corner eq "ss" ? 1 : 0}]
+  set times {}
+  foreach iterm $iterms {
+    lappend times [lindex [clock_arrival [sta_pin $iterm] $clock $corner] $side]
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc group_flops {mux} {
+  set flops {}
+  foreach iterm [clock_sinks [[$mux findITerm Y] getNet]] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend flops $iterm
+    }
+  }
+  return $flops
+}
+
+# One BUFx12 stage behind a mux, placed at the mux.
+proc buffer_mux {mux name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[[$mux findITerm Y] getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_$name -net_name clknet_$name
+}
+
+# group balance
+# The AO22 muxes are too weak for the trunks behind them, so each gets a
+# buffer first. The groups meet at the muxes, and a group whose flops are
+# clocked early then gets more stages there, about 20 ps each at SS, one a
+# round.
+dict for {group mux} $group_muxes {
+  buffer_mux $mux mux_$group
+}
+estimate_parasitics -placement
+set balance_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set latest 0.0
+  foreach group {0 1 2 3} {
+    set latency($group) [mean [arrivals [group_flops [dict get $group_muxes $group]] core_clk ss]]
+    set latest [expr {max($latest, $latency($group))}]
+  }
+  puts [format "balance round %d: group means %.1f %.1f %.1f %.1f ps at SS" $round \
+    $latency(0) $latency(1) $latency(2) $latency(3)]
+  set added 0
+  foreach group {0 1 2 3} {
+    if {$latest - $latency($group) > 12.0} {
+      buffer_mux [dict get $group_muxes $group] balance_$group
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  incr balance_buffers $added
+  estimate_parasitics -placement
+}
+step_done "group balance"
+
+# macro clocks
+# Each macro takes the output of the ungated tree buffer that comes nearest
+# to 40 ps ahead of its bank's pipeline flops at SS, counting half a ps for
+# each um of distance to the clock pin. The early clock removes most hold
+# buffers on the macro inputs and gives the read data that much more time
+# into UPDATE.
+set macro_lead 40.0
+foreach entry $macro_clocks {
+  lassign $entry macro group_net
+  regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
+  set group [expr {$bank < 4 ? 1 : 2}]
+  set mux [dict get $group_muxes $group]
+  set bank_flops {}
+  foreach iterm [group_flops $mux] {
+    if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
+      lappend bank_flops $iterm
+    }
+  }
+  set target [expr {[mean [arrivals $bank_flops core_clk ss]] - $macro_lead}]
+  lassign [[$macro findITerm clk] getAvgXY] - pin_x pin_y
+
+  # tree buffers of the group and their distance to the clock pin
+  set best ""
+  set pending [list [[$mux findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend pending [$output getNet]
+      lassign [$output getAvgXY] - x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set arrival [lindex [clock_arrival [sta_pin $output] core_clk ss] 1]
+      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $output $arrival $distance]
+      }
+    }
+  }
+  lassign $best cost output arrival distance
+  [$macro findITerm clk] connect [$output getNet]
+  puts [format "bank %d macro clock from %s, %.1f ps at SS (target %.1f), %.1f um away" \
+    $bank [[$output getInst] getName] $arrival $target $distance]
+}
+estimate_parasitics -placement
+step_done "macro clocks"
+
+# Repair keeps its hands off the clock muxes, the clock gates and the delay
+# line. The muxes may move again in legalization.
+foreach inst [concat $clock_cells $delay_cells] {
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+step_done "legalization"
+
+# constraints with the built tree
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+set sdc_file [file join $flow_dir sdc fre_flow.sdc]
+if {[info exists ::env(FRE_SDC)]} {
+  set sdc_file $::env(FRE_SDC)
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc corner_slack {corner min_max} {
+  set scene [sta::find_scene $corner]
+  return [format "WNS %.1f ps, TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+}
+set slack_before {}
+foreach corner {ss ff} {
+  foreach check {max min} {
+    dict set slack_before $corner,$check [corner_slack $corner $check]
+  }
+}
+step_done "constraints"
+
+# timing repair
+repair_timing -setup -skip_last_gasp -max_utilization 70
+step_done "setup repair"
+
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin 15 -max_utilization 70
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    set master [$inst getMaster]
+    incr hold_buffers
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+step_done "hold repair"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+step_done "legalization"
+
+write_db $build_dir/5_cts.odb
+
+# clock report
+set report_file $build_dir/reports/5_cts_clock.rpt
+set report [open $report_file w]
+puts $report "Clock trees after repair, placement parasitics"
+puts $report ""
+puts $report [format "%-6s %-6s %6s  %-27s  %-27s" "" "" sinks "SS late: mean, skew (ps)" "FF early: mean, skew (ps)"]
+foreach group {0 1 2 3 ring} {
+  set mux [dict get $group_muxes $group]
+  set clock [expr {$group eq "ring" ? "ring_clk" : "core_clk"}]
+  set flops [group_flops $mux]
+  set slow [arrivals $flops $clock ss]
+  set fast [arrivals $flops $clock ff]
+  lappend all_slow($clock) {*}$slow
+  lappend all_fast($clock) {*}$fast
+  set row [expr {$group eq "ring" ? "ring" : "group $group"}]
+  puts $report [format "%-13s %6d  %8.1f %8.1f            %8.1f %8.1f" $row [llength $flops] \
+    [mean $slow] [spread $slow] [mean $fast] [spread $fast]]
+}
+foreach clock {core_clk ring_clk} {
+  puts $report [format "%-13s %6d  %8.1f %8.1f            %8.1f %8.1f" $clock [llength $all_slow($clock)] \
+    [mean $all_slow($clock)] [spread $all_slow($clock)] [mean $all_fast($clock)] [spread $all_fast($clock)]]
+}
+puts $report "Insertion delay counts from the clock pin. Skew is the spread of arrivals at the flops."
+puts $report ""
+puts $report "Macro clock pins against the pipeline flops of their bank (lead = flops - macro)"
+foreach entry $macro_clocks {
+  set macro [lindex $entry 0]
+  regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
+  set group [expr {$bank < 4 ? 1 : 2}]
+  set bank_flops {}
+  foreach iterm [group_flops [dict get $group_muxes $group]] {
+    if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
+      lappend bank_flops $iterm
+    }
+  }
+  set pin [sta_pin [$macro findITerm clk]]
+  lassign [clock_arrival $pin core_clk ss] - macro_slow
+  lassign [clock_arrival $pin core_clk ff] macro_fast
+  puts $report [format "bank %d  SS %6.1f lead %5.1f   FF %6.1f lead %5.1f" $bank \
+    $macro_slow [expr {[mean [arrivals $bank_flops core_clk ss]] - $macro_slow}] \
+    $macro_fast [expr {[mean [arrivals $bank_flops core_clk ff]] - $macro_fast}]]
+}
+puts $report ""
+
+set tree_cells 0
+set tree_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+    incr tree_cells
+    set tree_area [expr {$tree_area + $area}]
+  }
+}
+puts $report [format "tree cells %d (%d for group balance), %.1f um2, %.1f%% of cell area" \
+  $tree_cells $balance_buffers $tree_area [expr {100.0 * $tree_area / $cell_area}]]
+puts $report [format "hold repair added %d cells, %.1f um2, %.2f%% of cell area (limit 8%%)" \
+  $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+puts $report ""
+puts $report "Slack before and after repair"
+foreach corner {ss ff} {
+  foreach check {max min} {
+    set name [expr {$check eq "max" ? "setup" : "hold"}]
+    puts $report [format "%s %-5s before %-32s after %s" $corner $name \
+      [dict get $slack_before $corner,$check] [corner_slack $corner $check]]
+  }
+}
+close $report
+foreach corner {ss ff} {
+  tee -file $report_file -append -quiet [list report_clock_skew -scenes $corner]
+}
+puts [read [open $report_file]]
+
+set timing_stage 5_cts
+source [file join $flow_dir report_timing.tcl]
+step_done "reports"
+
+set runtime [open $build_dir/reports/cts_runtime.txt w]
+foreach entry $step_times {
+  puts $runtime [format "%-28s %6d s" {*}$entry]
+}
+puts $runtime [format "%-28s %6d s" total [expr {[clock seconds] - $run_start}]]
+close $runtime
+puts "clock trees done in [expr {[clock seconds] - $run_start}] s"

@@ -1,0 +1,48 @@
+# Fill, supply connections and the final views
+source [file join [file dirname [info script]] common.tcl]
+
+set run_start [clock seconds]
+read_database $build_dir/6_route.odb
+set block [ord::get_db_block]
+
+# fill
+# Decap cells carry M1 shapes that could break spacing to the routed pins,
+# so the rows take plain fillers only.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+
+global_connect
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# The netlist leaves out the cells without logic.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
+
+# GDS
+# Each standard cell takes its layout from the kit's GDS. A macro without a
+# GDS in the platform stays a black box with the outline and pins of its LEF.
+set gds_files [glob -nocomplain $platform_dir/gds/fakeram*.gds]
+foreach vt {R L SL} {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+exec $::env(PYTHON_EXE) [file join $flow_dir .. scripts def2gds.py] \
+  --def $build_dir/6_final.def \
+  --lyt $platform_dir/KLayout/asap7.lyt \
+  --lef {*}$lef_files \
+  --gds {*}$gds_files \
+  --top fre \
+  --out $build_dir/6_final.gds >@stdout 2>@stderr
+
+# picture
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.1 $build_dir/reports/final.png
+
+puts "final views written in [expr {[clock seconds] - $run_start}] s"
