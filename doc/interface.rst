@@ -154,10 +154,17 @@ returns four credit pulses on four consecutive cycles, which gives the core
 the full buffer depth. A command sent without a credit is a protocol error
 and its outcome is undefined.
 
+Commands usually leave the buffer in the order received. When the bank queue
+of the oldest command is full, the second oldest can leave first if its own
+bank has room, so a credit pulse does not say which command left. The second
+oldest never goes to the bank of the oldest, so the order of one link's
+commands for one context is kept.
+
 While a BIST run or its record clearing is in progress, the command buffers
 keep accepting commands for which the core holds credits. Those commands wait
 in the buffer and are processed once the run has ended, and their credits are
-returned then.
+returned then. A command that left its buffer before dispatch stopped is
+merged before the run, and its verdict appears before the march starts.
 
 Verdict link
 ------------

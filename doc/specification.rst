@@ -52,8 +52,8 @@ Cycle Stage  Where       Work
 ===== ====== =========== =====================================================
 t     (core) west pins   the core drives ``cmdN_valid`` and ``cmdN_data``
 t+1   IN     west edge   input register, written into the command buffer
-t+2   ARB    west band   buffer head, bank decode, per-bank round robin against
-                         queue-slot credits, lane register
+t+2   ARB    west band   buffer head or second entry, bank decode, per-bank
+                         round robin against queue-slot credits, lane register
 t+3   LANE   west to bank the lane crosses up to about 210 um and is written into
                          the bank's queue
 t+4   ISSUE  bank        oldest issuable entry selected, SRAM read started, or a
@@ -116,7 +116,22 @@ Throughput
 The bank side offers 4.0 updates a cycle (eight banks at one every two
 cycles), so the sustained rate over uniform contexts is set by head-of-line
 blocking at the four command buffers and by the credit loops. The cycle model
-in ``model/`` measures it against ``QUEUE_DEPTH`` and the dispatch policy.
+in ``model/`` measures it against ``QUEUE_DEPTH`` and the dispatch policy
+(commands a cycle, three seeds of 40,000 cycles each):
+
+============================ ======= ======= ======= ======= =======
+Dispatch                     depth 4 depth 5 depth 6 depth 7 depth 8
+============================ ======= ======= ======= ======= =======
+head only                    2.804   2.945   3.039   3.101   3.140
+head or second entry         2.920   3.024   3.095   3.139   3.166
+============================ ======= ======= ======= ======= =======
+
+Head-only dispatch meets 3.0 at depth 6 by about 1%, and the bench's
+workload window fell below 3,000 on 3 of 100 seeds. We therefore let a port
+dispatch its second buffered command when its head's bank queue is full and
+the second command's bank has room. The second command always goes to a
+different bank from the head, so a context never sees its commands reordered.
+This costs about 1,800 cells at the west and gives about 3% of margin.
 
 Memory BIST and record clearing
 -------------------------------

@@ -33,6 +33,7 @@ module fre_cmd_xbar
   logic [BANKS-1:0][SLOT_W-1:0] slots;
   logic [BANKS-1:0]             slot_return;
   logic [BANKS-1:0]             slot_open;
+  logic [BANKS-1:0]             slot_open_next;
   logic [BANKS-1:0]             slot_last;
   logic [BANKS-1:0]             slots_home;
 
@@ -47,6 +48,8 @@ module fre_cmd_xbar
   logic [PORTS-1:0][BANKS-1:0] head_decode;
   logic [PORTS-1:0][BANKS-1:0] second_decode;
   logic [PORTS-1:0]            head_blocked;
+  logic [PORTS-1:0]            head_blocked_next;
+  logic [PORTS-1:0]            use_second;
   bank_cmd_t [PORTS-1:0]       offered;
 
   // A second entry for the head's bank finds that bank without a slot, so
@@ -54,9 +57,9 @@ module fre_cmd_xbar
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       head_decode[p] = head_valid[p] ? (BANKS'(1) << head_bank[p]) : '0;
-      second_decode[p] = second_valid[p] ? (BANKS'(1) << second_bank[p]) : '0;
-      head_blocked[p] = (head_decode[p] & slot_open) == '0;
-      offered[p] = head_blocked[p] ? second_cmd[p] : head_cmd[p];
+      second_decode[p] = BANKS'(1) << second_bank[p];
+      use_second[p] = head_blocked[p] & second_valid[p];
+      offered[p] = use_second[p] ? second_cmd[p] : head_cmd[p];
     end
   end
 
@@ -74,7 +77,7 @@ module fre_cmd_xbar
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       // A blocked head cannot match an open bank, so the two terms never
       // request two banks for one port.
-      assign request[b][p] = dispatch_enable & slot_open[b] & (head_decode[p][b] | (head_blocked[p] & second_decode[p][b]));
+      assign request[b][p] = dispatch_enable & slot_open[b] & (head_decode[p][b] | (use_second[p] & second_decode[p][b]));
     end
 
     // The mask holds the ports after the last winner, and only when none of
@@ -110,8 +113,8 @@ module fre_cmd_xbar
     end
   end
 
-  assign head_take = granted & ~head_blocked;
-  assign second_take = granted & head_blocked;
+  assign head_take = granted & ~use_second;
+  assign second_take = granted & use_second;
 
   // lane registers
   always_ff @(posedge clk) begin
@@ -127,8 +130,10 @@ module fre_cmd_xbar
   end
 
   // slot counters
-  // slot_open mirrors slots != 0 in a flop of its own, because every port's
-  // head-or-second choice hangs on it and the ARB path should start at a flop.
+  // slot_open repeats slots != 0 in flops of its own, so that the requests
+  // and the head lookup below start at a flop and not at a counter compare.
+  assign slot_open_next = slot_return | (slot_open & ~(slot_last & dispatch));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_return <= '0;
@@ -138,10 +143,33 @@ module fre_cmd_xbar
       end
     end else begin
       slot_return <= slot_free;
-      slot_open <= slot_return | (slot_open & ~(slot_last & dispatch));
+      slot_open <= slot_open_next;
       for (int b = 0; b < BANKS; b++) begin
         slots[b] <= slots[b] - SLOT_W'(dispatch[b]) + SLOT_W'(slot_return[b]);
       end
+    end
+  end
+
+  // Whether each head's bank is out of slots is looked up one cycle early,
+  // to keep the lookup off the ARB path. Next cycle's head is the second
+  // entry when the head leaves now and the same head otherwise. The guess can
+  // only be wrong for a buffer that will hold one entry or none, and then
+  // there is no second entry to offer, so use_second also needs second_valid.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (head_take[p]) begin
+        head_blocked_next[p] = (second_decode[p] & slot_open_next) == '0;
+      end else begin
+        head_blocked_next[p] = (head_decode[p] & slot_open_next) == '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_blocked <= '0;
+    end else begin
+      head_blocked <= head_blocked_next;
     end
   end
 
