@@ -72,11 +72,8 @@ foreach inst $clock_cells {
 
 # The tree builder would give the macros a tree of their own, clocked well
 # before the flops, so their clock pins join the register tree afterwards.
-set macro_clocks {}
 foreach inst $macros {
-  set iterm [$inst findITerm clk]
-  lappend macro_clocks [list $inst [$iterm getNet]]
-  $iterm disconnect
+  [$inst findITerm clk] disconnect
 }
 step_done "setup"
 
@@ -85,9 +82,20 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable
 repair_clock_nets
+detailed_placement
+step_done "clock tree synthesis"
+
+# constraints with the built tree
+# Port budgets now count from the mean arrival at the registers. The SDC is
+# read again once the tree is final.
+set ::clock_tree_built 1
+set sdc_file [file join $flow_dir sdc fre_flow.sdc]
+if {[info exists ::env(FRE_SDC)]} {
+  set sdc_file $::env(FRE_SDC)
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-step_done "clock tree synthesis"
 
 # sinks below a clock net, through buffers and clock gates
 proc clock_sinks {net} {
@@ -161,27 +169,42 @@ proc buffer_mux {mux name} {
     -buffer_name clkbuf_$name -net_name clknet_$name
 }
 
+proc bank_flops {mux bank} {
+  set flops {}
+  foreach iterm [group_flops $mux] {
+    if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  return $flops
+}
+
 # group balance
 # The AO22 muxes are too weak for the trunks behind them, so each gets a
 # buffer first. The groups meet at the muxes, and a group whose flops are
-# clocked early then gets more stages there, about 20 ps each at SS, one a
-# round.
+# clocked early then gets more stages there, about 20 ps each at SS, until it
+# comes within 12 ps of the latest group.
 dict for {group mux} $group_muxes {
   buffer_mux $mux mux_$group
 }
 estimate_parasitics -placement
+
+proc group_means {muxes} {
+  set means {}
+  foreach group {0 1 2 3} {
+    dict set means $group [mean [arrivals [group_flops [dict get $muxes $group]] core_clk ss]]
+  }
+  puts [format "group means %.1f %.1f %.1f %.1f ps at SS" {*}[dict values $means]]
+  return $means
+}
+
+set means [group_means $group_muxes]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
 set balance_buffers 0
 for {set round 0} {$round < 8} {incr round} {
-  set latest 0.0
-  foreach group {0 1 2 3} {
-    set latency($group) [mean [arrivals [group_flops [dict get $group_muxes $group]] core_clk ss]]
-    set latest [expr {max($latest, $latency($group))}]
-  }
-  puts [format "balance round %d: group means %.1f %.1f %.1f %.1f ps at SS" $round \
-    $latency(0) $latency(1) $latency(2) $latency(3)]
   set added 0
-  foreach group {0 1 2 3} {
-    if {$latest - $latency($group) > 12.0} {
+  dict for {group latency} $means {
+    if {$latest - $latency > 12.0} {
       buffer_mux [dict get $group_muxes $group] balance_$group
       incr added
     }
@@ -191,31 +214,25 @@ for {set round 0} {$round < 8} {incr round} {
   }
   incr balance_buffers $added
   estimate_parasitics -placement
+  set means [group_means $group_muxes]
 }
 step_done "group balance"
 
 # macro clocks
-# Each macro takes the output of the ungated tree buffer that comes nearest
-# to 40 ps ahead of its bank's pipeline flops at SS, counting half a ps for
-# each um of distance to the clock pin. The early clock removes most hold
-# buffers on the macro inputs and gives the read data that much more time
-# into UPDATE.
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# ungated tree net that brings it nearest to 40 ps ahead of its bank's
+# pipeline flops at SS. The buffer counts 25 ps, and each um between the
+# net's driver and the pin half a ps, so that a far net loses to a near one.
+# The early clock removes most hold buffers on the macro inputs and gives the
+# read data that much more time into UPDATE.
 set macro_lead 40.0
-foreach entry $macro_clocks {
-  lassign $entry macro group_net
+foreach macro $macros {
   regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
-  set group [expr {$bank < 4 ? 1 : 2}]
-  set mux [dict get $group_muxes $group]
-  set bank_flops {}
-  foreach iterm [group_flops $mux] {
-    if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
-      lappend bank_flops $iterm
-    }
-  }
-  set target [expr {[mean [arrivals $bank_flops core_clk ss]] - $macro_lead}]
-  lassign [[$macro findITerm clk] getAvgXY] - pin_x pin_y
+  set mux [dict get $group_muxes [expr {$bank < 4 ? 1 : 2}]]
+  set target [expr {[mean [arrivals [bank_flops $mux $bank] core_clk ss]] - $macro_lead}]
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] - pin_x pin_y
 
-  # tree buffers of the group and their distance to the clock pin
   set best ""
   set pending [list [[$mux findITerm Y] getNet]]
   while {[llength $pending]} {
@@ -227,45 +244,52 @@ foreach entry $macro_clocks {
         continue
       }
       set output [$inst findITerm Y]
-      if {[$output getNet] eq "NULL"} {
+      if {[$output getNet] eq "NULL" || [string match clkbuf_macro_* [$inst getName]]} {
         continue
       }
       lappend pending [$output getNet]
       lassign [$output getAvgXY] - x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       set arrival [lindex [clock_arrival [sta_pin $output] core_clk ss] 1]
-      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      set cost [expr {abs($arrival + 25.0 - $target) + 0.5 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $output $arrival $distance]
+        set best [list $cost $output $distance]
       }
     }
   }
-  lassign $best cost output arrival distance
-  [$macro findITerm clk] connect [$output getNet]
-  puts [format "bank %d macro clock from %s, %.1f ps at SS (target %.1f), %.1f um away" \
-    $bank [[$output getInst] getName] $arrival $target $distance]
+  lassign $best cost output distance
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$bank]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clknet_macro_$bank]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [$output getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "bank %d macro clock from %s, %.1f um away, target %.1f ps at SS" \
+    $bank [[$output getInst] getName] $distance $target]
 }
 estimate_parasitics -placement
 step_done "macro clocks"
 
 # Repair keeps its hands off the clock muxes, the clock gates and the delay
-# line. The muxes may move again in legalization.
+# line. The tree cells are locked once legal, so that the repair buffers
+# placed later cannot push them around and undo the balance.
 foreach inst [concat $clock_cells $delay_cells] {
   $inst setDoNotTouch 1
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
 }
 detailed_placement
+set locked_cells $clock_cells
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
+    lappend locked_cells $inst
+  }
+}
+foreach inst $locked_cells {
+  $inst setPlacementStatus LOCKED
+}
 step_done "legalization"
 
-# constraints with the built tree
-# Port budgets now count from the mean arrival at the registers.
-set ::clock_tree_built 1
-set sdc_file [file join $flow_dir sdc fre_flow.sdc]
-if {[info exists ::env(FRE_SDC)]} {
-  set sdc_file $::env(FRE_SDC)
-}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -292,7 +316,10 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-repair_timing -hold -hold_margin 15 -max_utilization 70
+# The hold cells are barred with the other *xp* cells, but they give more
+# delay for their area than any buffer.
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -max_utilization 70
 set hold_buffers 0
 set hold_area 0.0
 foreach inst [$block getInsts] {
@@ -306,6 +333,9 @@ step_done "hold repair"
 
 detailed_placement
 check_placement -verbose
+foreach inst $locked_cells {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 step_done "legalization"
 
@@ -336,23 +366,24 @@ foreach clock {core_clk ring_clk} {
 puts $report "Insertion delay counts from the clock pin. Skew is the spread of arrivals at the flops."
 puts $report ""
 puts $report "Macro clock pins against the pipeline flops of their bank (lead = flops - macro)"
-foreach entry $macro_clocks {
-  set macro [lindex $entry 0]
+foreach macro $macros {
   regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
-  set group [expr {$bank < 4 ? 1 : 2}]
-  set bank_flops {}
-  foreach iterm [group_flops [dict get $group_muxes $group]] {
-    if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
-      lappend bank_flops $iterm
-    }
-  }
+  set flops [bank_flops [dict get $group_muxes [expr {$bank < 4 ? 1 : 2}]] $bank]
   set pin [sta_pin [$macro findITerm clk]]
   lassign [clock_arrival $pin core_clk ss] - macro_slow
   lassign [clock_arrival $pin core_clk ff] macro_fast
   puts $report [format "bank %d  SS %6.1f lead %5.1f   FF %6.1f lead %5.1f" $bank \
-    $macro_slow [expr {[mean [arrivals $bank_flops core_clk ss]] - $macro_slow}] \
-    $macro_fast [expr {[mean [arrivals $bank_flops core_clk ff]] - $macro_fast}]]
+    $macro_slow [expr {[mean [arrivals $flops core_clk ss]] - $macro_slow}] \
+    $macro_fast [expr {[mean [arrivals $flops core_clk ff]] - $macro_fast}]]
 }
+puts $report ""
+
+# The ring flops shift with group 1, behind the ring mux's own delay cells,
+# which are trimmed in the RTL to this figure.
+set group_one [mean [arrivals [group_flops [dict get $group_muxes 1]] scan_clk ss]]
+set ring [mean [arrivals [group_flops [dict get $group_muxes ring]] scan_clk ss]]
+puts $report [format "test mode at SS: ring flops %.1f ps, group 1 flops %.1f ps, ring later by %.1f ps" \
+  $ring $group_one [expr {$ring - $group_one}]]
 puts $report ""
 
 set tree_cells 0

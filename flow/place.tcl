@@ -142,8 +142,8 @@ step_done "checks"
 
 # global placement
 # The core is sized at 53% with the macros, which leaves the standard cells
-# near 35% of the rows. A target density of 0.6 keeps each unit compact
-# rather than spread over the whole die.
+# about 38% of the free rows. A target density of 0.6 keeps each unit
+# compact rather than spread over the whole die.
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.60
 step_done "global placement"
@@ -168,7 +168,7 @@ repair_design
 step_done "repair_design"
 
 # setup repair at SS
-repair_timing -setup -skip_last_gasp -max_utilization 70
+repair_timing -setup -max_utilization 70
 step_done "repair_timing"
 
 # legalization
@@ -189,7 +189,7 @@ step_done "timing report"
 # written above. The heat map is drawn only after one picture has been
 # saved and its values dumped.
 set_global_routing_layer_adjustment M2-M7 0.3
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 set ::env(QT_QPA_PLATFORM) offscreen
 gui::set_heatmap Routing rebuild
 set hide_supplies {-display_option {Nets/Power false} -display_option {Nets/Ground false}}

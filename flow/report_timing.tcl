@@ -142,13 +142,15 @@ foreach group [sta::path_group_names] {
   if {$group eq "unconstrained"} {
     continue
   }
-  set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0.0]
+  # Each search frees the paths of the one before, so every figure is
+  # taken before the next search.
   set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]
   if {![llength $worst]} {
     continue
   }
   set wns [sta::time_sta_ui [[lindex $worst 0] slack]]
+  set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]
   set tns 0.0
   foreach end $ends {
     set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
@@ -172,7 +174,7 @@ puts -nonewline $report $totals
 set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
 puts $report ""
 puts $report "Worst endpoints"
-puts $report [format "%8s %5s %5s  %-20s %-20s  %s -> %s" "slack" cells bufs "launch unit" "capture unit" launch capture]
+puts $report [format "%8s %5s %5s  %-24s %-24s  %s -> %s" "slack" cells bufs "launch unit" "capture unit" launch capture]
 set stages {}
 foreach end $ends {
   set path [$end path]
@@ -180,7 +182,7 @@ foreach end $ends {
   lassign [timing_stage $path] start_pin cells buffers
   set launch_unit [timing_unit $start_pin]
   set capture_unit [timing_unit [$end pin]]
-  puts $report [format "%8.1f %5d %5d  %-20s %-20s  %s -> %s" $slack $cells $buffers \
+  puts $report [format "%8.1f %5d %5d  %-24s %-24s  %s -> %s" $slack $cells $buffers \
     $launch_unit $capture_unit [timing_object $start_pin] [get_full_name [$end pin]]]
   if {$slack < 0.0} {
     set key "[regsub -all {\[\d+\]} $launch_unit {[*]}] -> [regsub -all {\[\d+\]} $capture_unit {[*]}]"
@@ -195,6 +197,9 @@ foreach end $ends {
 puts $report ""
 puts $report "Failing stages among those endpoints"
 puts $report [format "%8s %9s %9s  %s" "worst" endpoints "max cells" "launch unit -> capture unit"]
+if {![dict size $stages]} {
+  puts $report "none"
+}
 foreach key [dict keys $stages] {
   lassign [dict get $stages $key] stage_worst stage_count stage_depth
   puts $report [format "%8.1f %9d %9d  %s" $stage_worst $stage_count $stage_depth $key]
