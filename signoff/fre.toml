@@ -1,4 +1,4 @@
-include = "signoff/fre.limits.toml"
+include = ["signoff/fre.limits.toml", "signoff/fre.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at SS with 5% OCV and
+30 ps of uncertainty; before the clock trees the clocks are ideal and the
+parasitics are estimated from placement. Area is standard cells without taps
+and macros. Overflow is the global route's.
+
+========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
+Run        Commit  Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC   Area (um2) Cells
+========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
+place-1    b5ce90b placement    +41.7    0        +13.8      0        n/a   7,695      50,579
+drop-1     b5ce90b power grid   n/a      n/a      n/a        n/a      n/a   n/a        n/a
+========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
+
+Each run's record is ``runs/NAME/record.rst``.
