@@ -35,3 +35,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan_out gating are added after synthesis"
+
+# the floorplan check must catch a macro moved off the row
+[[fault]]
+name = "moved_macro"
+build = "openroad -no_init -exit tests/faults/move_macro.tcl"
+command = "openroad -no_init -exit flow/check_floorplan.tcl"
+says = "FAIL"
+needs = ["build/fre/4_place.odb"]

@@ -26,8 +26,8 @@ routing). The block is not signed off: it has not yet been routed.
 | Cells | about 51,000 placed | 50,600 placed without taps, 51,153 synthesized | `place-1` |
 | Utilization | 53% | 53% | `place-1` |
 | Scan chains | 16, within 1% | 600 to 601 flops | `place-1` |
-| Static IR drop, functional at 1.25 x peak | 3% per rail | 2.43% VDD, 2.21% VSS (floorplan model) | `drop-1` |
-| Static IR drop, shift | 3% per rail | 0.17% VDD, 0.15% VSS (floorplan model, flops only) | `drop-1` |
+| Static IR drop, functional at 1.25 x peak | 3% per rail | 1.89% VDD, 2.48% VSS (floorplan model) | `drop-1` |
+| Static IR drop, shift | 3% per rail | 0.10% VDD, 0.14% VSS (floorplan model, flops only) | `drop-1` |
 | Setup and hold in every mode at SS and FF, routed | met | not run yet | |
 | Skew, group offsets, SLVT share, hold buffers | see the specification | not measured on a clock tree yet | |
 
