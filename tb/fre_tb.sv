@@ -25,7 +25,7 @@ module fre_tb;
   // one cycle into the node, eight plus one core cycle across, one out.
   localparam int RING_BOUND = 10;
   localparam int VERDICT_BOUND = 2000;
-  localparam int CYCLE_LIMIT = 200000;
+  localparam int CYCLE_LIMIT = 400000;
 
   localparam logic [1:0] ACCEPTED = 2'd0;
   localparam logic [1:0] OVERLAP = 2'd1;
@@ -188,10 +188,16 @@ module fre_tb;
 
   // clocks and watchdog
 
+  // a held clock finishes its high phase and stays low
+  bit core_clock_hold = 1'b0;
+  bit ring_clock_hold = 1'b0;
+  bit bench_paused = 1'b0;
+
   task automatic run_core_clock();
     while (clocks_on) begin
       #(core_period / 2.0 * 1ns);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_hold)
+        core_clk = ~core_clk;
     end
   endtask
 
@@ -199,7 +205,8 @@ module fre_tb;
     #(ring_phase * 1ns);
     while (clocks_on) begin
       #(ring_period / 2.0 * 1ns);
-      ring_clk = ~ring_clk;
+      if (ring_clk || !ring_clock_hold)
+        ring_clk = ~ring_clk;
     end
   endtask
 
@@ -498,9 +505,15 @@ module fre_tb;
   realtime   core_fall_time;
   realtime   core_rise_time;
 
+  // A credit pulse frees one of the two oldest buffered commands, and the
+  // oldest can be passed several times in a row. Of the first gone + 1 tags
+  // in uncredited, gone have left, so at most one of them is still buffered.
   int        credits [LINKS];
   int        fresh_credits [LINKS];
   int        uncredited [LINKS][$];
+  int        gone [LINKS];
+  int        last_pulse [LINKS];
+  int        pulse_run [LINKS];
   bit        granting [LINKS];
   int        grants [LINKS];
   int    last_grant [LINKS];
@@ -519,18 +532,24 @@ module fre_tb;
   bit        generate_on [LINKS];
   int        send_percent [LINKS];
   fragment_t directed [LINKS][$];
+  fragment_t scripted [LINKS][$];
+  int        scripted_tag [LINKS][$];
   bit        ghost_traffic;
   int    ghost_commands;
+  int        last_send [LINKS];
+  int        send_run [LINKS];
 
   // outstanding commands, indexed by link * TAGS + tag
   bit        pending [LINKS*TAGS];
   fragment_t pending_fragment [LINKS*TAGS];
   int    pending_sent [LINKS*TAGS];
-  int    pending_dispatch [LINKS*TAGS];
+  int    pending_early [LINKS*TAGS];
+  int    pending_late [LINKS*TAGS];
   int    pending_free [LINKS*TAGS];
   int    pending_serial [LINKS*TAGS];
   int        pending_order [LINKS*TAGS];
-  int        pending_epoch [LINKS*TAGS];
+  int        pending_floor [LINKS*TAGS];
+  int        pending_ceiling [LINKS*TAGS];
   int        next_tag [LINKS];
   int        age_tag [LINKS][$];
   int        age_serial [LINKS][$];
@@ -539,13 +558,20 @@ module fre_tb;
   int        done_order [LINKS][CONTEXTS];
   int        outstanding;
 
-  // A command takes the epoch current when its credit returns, that is when
-  // it leaves its buffer. The BIST test moves to a new epoch once STATUS
-  // shows the run, and nothing leaves a buffer from then until the clearing
-  // has ended, so a newer epoch means the record was cleared before it.
+  // Every BIST run starts a new epoch in the middle of its march, where no
+  // verdict may appear, so a verdict's epoch tells whether its command was
+  // merged before the run or after the clearing. A command sent once STATUS
+  // shows the run must land in the new epoch, and one known to have left its
+  // buffer must land in the epoch in which it left.
   record_t   model [CONTEXTS];
   int        model_epoch [CONTEXTS];
   int        epoch;
+  bit        bist_finished;
+  int        march_cycle = -1;
+  int        march_activity;
+  int        march_last_pulse [LINKS];
+  int        march_pulse_run [LINKS];
+  bit        dispatch_stopped;
   int    free_cycle;
   bit        bist_active;
 
@@ -557,7 +583,7 @@ module fre_tb;
   int        credit_pulses;
   int        latency_last;
   int        latency_max;
-  int    saturated_verdicts;
+  bit [BANKS-1:0] saturated_banks;
   int    epoch_clears;
 
   // verdict log for watched contexts
@@ -566,7 +592,8 @@ module fre_tb;
   int        log_link [$];
   int        log_context [$];
   int    log_serial [$];
-  int    log_dispatch [$];
+  int    log_early [$];
+  int    log_late [$];
   int    log_sent [$];
   int    log_verdict [$];
 
@@ -578,6 +605,9 @@ module fre_tb;
       end
     for (int link = 0; link < LINKS; link++) begin
       uncredited[link].delete();
+      gone[link] = 0;
+      scripted[link].delete();
+      scripted_tag[link].delete();
       age_tag[link].delete();
       age_serial[link].delete();
       owed_due[link].delete();
@@ -595,11 +625,49 @@ module fre_tb;
       model_epoch[c] = epoch;
     end
     outstanding = 0;
+    bist_finished = 1'b0;
     core_dropped = 1'b1;
   endfunction
 
+  function automatic int buffered(input int link);
+    return uncredited[link].size() - gone[link];
+  endfunction
+
+  function automatic void left_buffer(input int index);
+    if (pending_late[index] < 0)
+      pending_late[index] = cycle;
+    if (pending_ceiling[index] > epoch)
+      pending_ceiling[index] = epoch;
+  endfunction
+
+  // Drop the tags that have left in every order of departures that fits the
+  // pulses. Tag j can still be buffered only if each younger tag up to
+  // position gone, which then left ahead of it, went to another bank.
+  function automatic void settle_buffer(input int link);
+    int oldest;
+    int bank;
+    bit clash;
+    if (gone[link] >= uncredited[link].size()) begin
+      oldest = uncredited[link].size();
+    end else begin
+      oldest = gone[link];
+      for (int j = gone[link] - 1; j >= 0; j--) begin
+        bank = int'(pending_fragment[link * TAGS + uncredited[link][j]].context_id) % BANKS;
+        clash = 1'b0;
+        for (int k = j + 1; k <= gone[link]; k++)
+          if (int'(pending_fragment[link * TAGS + uncredited[link][k]].context_id) % BANKS == bank)
+            clash = 1'b1;
+        if (!clash)
+          oldest = j;
+      end
+    end
+    repeat (oldest) begin
+      left_buffer(link * TAGS + uncredited[link].pop_front());
+      gone[link] = gone[link] - 1;
+    end
+  endfunction
+
   function automatic void take_credit(input int link);
-    int tag;
     int index;
     if (granting[link]) begin
       if (grants[link] == 0) begin
@@ -616,16 +684,18 @@ module fre_tb;
       last_grant[link] = cycle;
       if (grants[link] == BUFFER_DEPTH)
         granting[link] = 1'b0;
-    end else if (uncredited[link].size() == 0) begin
+    end else if (buffered(link) == 0) begin
       fail($sformatf("link %0d command credit returned with its buffer already empty", link));
     end else begin
-      tag = uncredited[link].pop_front();
-      index = link * TAGS + tag;
-      if (pending[index]) begin
-        pending_dispatch[index] = cycle;
-        if (pending_epoch[index] < 0)
-          pending_epoch[index] = epoch;
+      gone[link] = gone[link] + 1;
+      for (int i = 0; i <= gone[link] && i < uncredited[link].size(); i++) begin
+        index = link * TAGS + uncredited[link][i];
+        if (pending_early[index] < 0)
+          pending_early[index] = cycle;
       end
+      settle_buffer(link);
+      pulse_run[link] = last_pulse[link] == cycle - 1 ? pulse_run[link] + 1 : 1;
+      last_pulse[link] = cycle;
     end
     fresh_credits[link] = fresh_credits[link] + 1;
     credit_pulses = credit_pulses + 1;
@@ -638,7 +708,7 @@ module fre_tb;
     int        index;
     int        delay;
     int    due;
-    int        command_epoch;
+    int        position;
     fragment_t fragment;
     record_t   previous;
     record_t   after;
@@ -672,19 +742,36 @@ module fre_tb;
         fail($sformatf("two verdicts for context %0d in one cycle", context_id));
     cycle_contexts.push_back(context_id);
 
+    // a command still counted as buffered must be one that may have left
+    position = -1;
+    foreach (uncredited[link][i])
+      if (uncredited[link][i] == tag)
+        position = i;
+    if (position >= 0) begin
+      if (position > gone[link])
+        fail($sformatf("link %0d tag %0d: verdict before a credit pulse could have freed its buffer entry",
+                       link, tag));
+      else
+        gone[link] = gone[link] - 1;
+      uncredited[link].delete(position);
+      left_buffer(index);
+      settle_buffer(link);
+    end
+
     // order and clearing
     if (pending_order[index] != done_order[link][fragment.context_id])
       fail($sformatf("link %0d tag %0d: context %0d served out of its link order", link, tag, fragment.context_id));
     done_order[link][fragment.context_id] = done_order[link][fragment.context_id] + 1;
-    command_epoch = pending_epoch[index] < 0 ? epoch : pending_epoch[index];
-    if (command_epoch < model_epoch[fragment.context_id]) begin
-      fail($sformatf("link %0d tag %0d: verdict of a command merged before the clearing came after a later one",
+    if (epoch < pending_floor[index])
+      fail($sformatf("link %0d tag %0d: sent while BIST had stopped dispatch, but merged before the run",
                      link, tag));
-    end else if (command_epoch > model_epoch[fragment.context_id]) begin
+    if (epoch > pending_ceiling[index])
+      fail($sformatf("link %0d tag %0d: left its buffer before the BIST run, but merged after it", link, tag));
+    if (epoch > model_epoch[fragment.context_id]) begin
       if (model[fragment.context_id] != '0)
         epoch_clears = epoch_clears + 1;
       model[fragment.context_id] = '0;
-      model_epoch[fragment.context_id] = command_epoch;
+      model_epoch[fragment.context_id] = epoch;
     end
 
     previous = model[fragment.context_id];
@@ -701,11 +788,12 @@ module fre_tb;
             $sformatf("verdict code %0d ranges %0d fragments %0d last %0d, expected %0d %0d %0d %0d ",
                       code, word[26:25], word[38:27], word[39],
                       expected, after.ranges, after.fragments, after.last),
-            $sformatf("(sent in cycle %0d, credit in cycle %0d)", pending_sent[index], pending_dispatch[index])});
+            $sformatf("(sent in cycle %0d, left its buffer in cycles %0d to %0d)",
+                      pending_sent[index], pending_early[index], pending_late[index])});
 
     code_count[expected] = code_count[expected] + 1;
     if (after.fragments == 12'hfff)
-      saturated_verdicts = saturated_verdicts + 1;
+      saturated_banks[fragment.context_id % BANKS] = 1'b1;
     verdict_total = verdict_total + 1;
     link_verdicts[link] = link_verdicts[link] + 1;
     latency_last = int'(cycle - pending_sent[index]);
@@ -715,36 +803,54 @@ module fre_tb;
       log_link.push_back(link);
       log_context.push_back(int'(fragment.context_id));
       log_serial.push_back(pending_serial[index]);
-      log_dispatch.push_back(pending_dispatch[index]);
+      log_early.push_back(pending_early[index]);
+      log_late.push_back(pending_late[index]);
       log_sent.push_back(pending_sent[index]);
       log_verdict.push_back(cycle);
+    end
+    if (case_logging) begin
+      case_link.push_back(link);
+      case_tag.push_back(tag);
+      case_cycle.push_back(cycle);
+      case_word.push_back(word);
+      case_serial.push_back(pending_serial[index]);
     end
     pending[index] = 1'b0;
     outstanding = outstanding - 1;
   endfunction
 
-  function automatic void send(input int link, input fragment_t fragment);
+  function automatic void send(input int link, input fragment_t fragment, input int given_tag);
     int tag;
     int index;
-    tag = next_tag[link];
-    while (pending[link * TAGS + tag])
-      tag = (tag + 1) % TAGS;
-    next_tag[link] = (tag + 1) % TAGS;
+    if (given_tag >= 0 && !pending[link * TAGS + given_tag]) begin
+      tag = given_tag;
+    end else begin
+      if (given_tag >= 0)
+        fail($sformatf("link %0d tag %0d sent again while outstanding", link, given_tag));
+      tag = next_tag[link];
+      while (pending[link * TAGS + tag])
+        tag = (tag + 1) % TAGS;
+      next_tag[link] = (tag + 1) % TAGS;
+    end
     index = link * TAGS + tag;
     serial = serial + 1;
     pending[index] = 1'b1;
     pending_fragment[index] = fragment;
     pending_sent[index] = cycle;
-    pending_dispatch[index] = -1;
+    pending_early[index] = -1;
+    pending_late[index] = -1;
     pending_free[index] = free_cycle;
     pending_serial[index] = serial;
     pending_order[index] = sent_order[link][fragment.context_id];
-    pending_epoch[index] = -1;
+    pending_floor[index] = dispatch_stopped ? epoch + 1 : epoch;
+    pending_ceiling[index] = 1 << 30;
     sent_order[link][fragment.context_id] = sent_order[link][fragment.context_id] + 1;
     uncredited[link].push_back(tag);
     age_tag[link].push_back(tag);
     age_serial[link].push_back(serial);
     credits[link] = credits[link] - 1;
+    send_run[link] = last_send[link] == cycle - 1 ? send_run[link] + 1 : 1;
+    last_send[link] = cycle;
     outstanding = outstanding + 1;
     sent_total = sent_total + 1;
     if (first_grant[link] == cycle - 1)
@@ -777,17 +883,19 @@ module fre_tb;
         if (cmd_valid[link])
           ghost_commands = ghost_commands + 1;
       end else if (!pin_low && core_checking && credits[link] > 0) begin
-        if (directed[link].size() > 0)
-          send(link, directed[link].pop_front());
+        if (scripted[link].size() > 0)
+          send(link, scripted[link].pop_front(), scripted_tag[link].pop_front());
+        else if (directed[link].size() > 0)
+          send(link, directed[link].pop_front(), -1);
         else if (generate_on[link] && percent(send_percent[link]))
-          send(link, generate_fragment(link));
+          send(link, generate_fragment(link), -1);
       end
 
       credits[link] = credits[link] + fresh_credits[link];
       fresh_credits[link] = 0;
-      if (credits[link] + uncredited[link].size() > BUFFER_DEPTH)
+      if (credits[link] + buffered(link) > BUFFER_DEPTH)
         fail($sformatf("link %0d holds %0d command credits with %0d commands buffered",
-                       link, credits[link], uncredited[link].size()));
+                       link, credits[link], buffered(link)));
     end
   endfunction
 
@@ -813,7 +921,7 @@ module fre_tb;
     end
   endfunction
 
-  always @(negedge core_clk) begin : core_side
+  always @(negedge core_clk iff !bench_paused) begin : core_side
     bit pin_low;
     bit all_credits;
 
@@ -839,6 +947,14 @@ module fre_tb;
     end
     core_quiet = pin_low && core_low_cycles > CORE_GRACE;
     cycle_contexts.delete();
+
+    if (cycle == march_cycle) begin
+      epoch = epoch + 1;
+      dispatch_stopped = 1'b0;
+      march_activity = verdict_total + credit_pulses;
+      march_last_pulse = last_pulse;
+      march_pulse_run = pulse_run;
+    end
 
     all_credits = 1'b1;
     for (int link = 0; link < LINKS; link++)
@@ -1112,7 +1228,7 @@ module fre_tb;
     end
   endfunction
 
-  always @(negedge ring_clk) begin : ring_side
+  always @(negedge ring_clk iff !bench_paused) begin : ring_side
     bit pin_low;
     ring_cycle = ring_cycle + 1;
     pin_low = ring_rst_n !== 1'b1;
@@ -1152,6 +1268,15 @@ module fre_tb;
     packet.address = 4'(address);
     packet.data = data;
     return packet;
+  endfunction
+
+  function automatic bit ring_idle();
+    if (ring_queue.size() > 0 || node_request >= 0 || maybe_requests.size() > 0)
+      return 1'b0;
+    foreach (request_state[id])
+      if (request_state[id] == REQUEST_SENT)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   task automatic ring_wait(input int id);
@@ -1260,7 +1385,8 @@ module fre_tb;
     if (outstanding != 0)
       return 1'b0;
     for (int link = 0; link < LINKS; link++)
-      if (directed[link].size() > 0 || uncredited[link].size() > 0 || credits[link] != BUFFER_DEPTH)
+      if (directed[link].size() > 0 || scripted[link].size() > 0 || uncredited[link].size() > 0
+          || credits[link] != BUFFER_DEPTH)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -1423,6 +1549,20 @@ module fre_tb;
     figure("latency_spread_cycles", spread);
     if (spread != 0)
       fail($sformatf("latency differs by %0d cycles between banks", spread));
+
+    // A link alone, with its commands spread over the banks, sends one a
+    // cycle on its four credits.
+    for (int link = 0; link < LINKS; link++) begin
+      wait_quiet(500);
+      cycles(20);
+      for (int i = 0; i < 64; i++)
+        directed[link].push_back(next_fragment(bank_context(i % BANKS)));
+      while (directed[link].size() > 0)
+        @(posedge core_clk);
+      cycles(1);
+      if (send_run[link] < 64)
+        fail($sformatf("link %0d alone sent only %0d commands in consecutive cycles", link, send_run[link]));
+    end
   endtask
 
   // four links, one context, one cycle
@@ -1461,7 +1601,8 @@ module fre_tb;
     log_link.delete();
     log_context.delete();
     log_serial.delete();
-    log_dispatch.delete();
+    log_early.delete();
+    log_late.delete();
     log_sent.delete();
     log_verdict.delete();
     watch[x_context] = 1'b1;
@@ -1521,7 +1662,7 @@ module fre_tb;
     foreach (log_context[i])
       if (log_context[i] == x_context && log_verdict[i] < log_verdict[d_entry]
           && ((log_link[i] == log_link[d_entry] && log_serial[i] > log_serial[d_entry])
-              || log_dispatch[i] > log_dispatch[d_entry] + 2))
+              || log_early[i] > log_late[d_entry] + 2))
         passes = passes + 1;
     if (passes > FORWARD_LIMIT)
       fail($sformatf("starvation case with %0d fillers: D passed by %0d younger commands of its bank",
@@ -1538,8 +1679,10 @@ module fre_tb;
     int longest_wait;
     int gap;
     int widest_gap;
+    int saturating [BANKS];
     fragment_t fragment;
 
+    bank_cases();
     prompt_returns();
 
     // one context from every link in one cycle
@@ -1595,7 +1738,8 @@ module fre_tb;
     log_context.delete();
     log_link.delete();
     log_serial.delete();
-    log_dispatch.delete();
+    log_early.delete();
+    log_late.delete();
     log_sent.delete();
     watch[context_id] = 1'b1;
     for (int i = 0; i < 600; i++) begin
@@ -1619,20 +1763,24 @@ module fre_tb;
       fail($sformatf("a one-context stream gave verdicts up to %0d cycles apart", widest_gap));
 
     // One link keeps its order, so on an empty record every fragment is
-    // accepted and the count passes its limit.
-    do
-      context_id = below(CONTEXTS);
-    while (model[context_id] != '0);
-    for (int i = 0; i < 4100; i++) begin
-      fragment.context_id = 11'(context_id);
-      fragment.first = 16'(i);
-      fragment.end_offset = 16'(i + 1);
-      fragment.last = 1'b0;
-      directed[0].push_back(fragment);
+    // accepted and the count passes its limit. Each bank gets such a context,
+    // and each link carries two of them.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      do
+        saturating[bank] = bank_context(bank);
+      while (model[saturating[bank]] != '0);
     end
+    for (int i = 0; i < 4100; i++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fragment.context_id = 11'(saturating[bank]);
+        fragment.first = 16'(i);
+        fragment.end_offset = 16'(i + 1);
+        fragment.last = 1'b0;
+        directed[bank / 2].push_back(fragment);
+      end
     wait_quiet(20000);
-    if (saturated_verdicts == 0)
-      fail("the fragment count never reached 4095");
+    if (saturated_banks != '1)
+      fail($sformatf("the fragment count reached 4095 only in banks %b", saturated_banks));
 
     // starvation
     most_passes = 0;
@@ -1681,6 +1829,15 @@ module fre_tb;
     withhold[0] = 1'b1;
     cycles(300);
     withhold[0] = 1'b0;
+
+    // Every link on one bank, each bank in turn. A link that never wins the
+    // bank runs into the verdict bound.
+    context_mode = MODE_BANK;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      focus_bank = bank;
+      cycles(VERDICT_BOUND + 300);
+    end
+    context_mode = MODE_UNIFORM;
 
     // mixed delays and rates
     for (int phase = 0; phase < 6; phase++) begin
@@ -1855,6 +2012,8 @@ module fre_tb;
     end
     figure("ring_reset_tries", most_tries);
 
+    test_mode_still();
+
     // both resets together
     for (int step = 0; step < 6; step++) begin
       cycles(100 + below(100));
@@ -1879,6 +2038,70 @@ module fre_tb;
     if (ghost_commands == 0)
       fail("no command was driven during a core reset");
     figure("clear_cycles", clear_cycles);
+  endtask
+
+  // With test_mode set every register is clocked from scan_clk, so while
+  // scan_clk stays low the core and ring clocks and all inputs must leave the
+  // outputs as they were.
+  task automatic test_mode_still();
+    logic [LINKS-1:0] credit_before;
+    logic [LINKS-1:0] valid_before;
+    logic [39:0]      data_before [LINKS];
+    logic             ring_valid_before;
+    logic [47:0]      ring_data_before;
+    logic [15:0]      scan_before;
+    bit               moved;
+
+    traffic(0);
+    wait_quiet(2000);
+    while (!ring_idle())
+      @(posedge core_clk);
+    core_clock_hold = 1'b1;
+    ring_clock_hold = 1'b1;
+    #(2.0 * ring_period * 1ns);
+    bench_paused = 1'b1;
+    test_mode = 1'b1;
+    scan_en = percent(50);
+    #(1ns);
+    credit_before = cmd_credit;
+    valid_before = vrd_valid;
+    data_before = vrd_data;
+    ring_valid_before = ring_out_valid;
+    ring_data_before = ring_out_data;
+    scan_before = scan_out;
+
+    core_clock_hold = 1'b0;
+    ring_clock_hold = 1'b0;
+    moved = 1'b0;
+    repeat (300) begin
+      @(negedge core_clk);
+      for (int link = 0; link < LINKS; link++) begin
+        cmd_valid[link] = percent(70);
+        cmd_data[link] = 56'({random32(), random32()});
+        vrd_credit[link] = percent(30);
+      end
+      ring_in_valid = percent(70);
+      ring_in_data = 48'({random32(), random32()});
+      if (!moved && (cmd_credit !== credit_before || vrd_valid !== valid_before || vrd_data != data_before
+                     || ring_out_valid !== ring_valid_before || ring_out_data !== ring_data_before
+                     || scan_out !== scan_before)) begin
+        fail("outputs changed in test mode while scan_clk was stopped");
+        moved = 1'b1;
+      end
+    end
+    cmd_valid = '0;
+    vrd_credit = '0;
+    ring_in_valid = 1'b0;
+
+    core_clock_hold = 1'b1;
+    ring_clock_hold = 1'b1;
+    #(2.0 * ring_period * 1ns);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(1ns);
+    core_clock_hold = 1'b0;
+    ring_clock_hold = 1'b0;
+    bench_paused = 1'b0;
   endtask
 
   task automatic test_ring();
@@ -1958,21 +2181,101 @@ module fre_tb;
       fail("ring test saw too few passing packets or busy answers");
   endtask
 
-  task automatic test_bist();
+  // BIST runs
+
+  bit  bist_seen_running;
+  bit  bist_seen_clearing;
+  bit  probe_credits_back;
+  int  probe_before;
+
+  // Polls STATUS until the run has finished. With probe set, link 0 returns
+  // its withheld verdict credits during the run and queues four commands.
+  task automatic bist_wait(input int start_cycle, input bit probe);
     int status;
     int polls;
-    bit seen_running;
-    bit seen_clearing;
     bit returned;
-    bit credits_back;
-    int start_cycle;
-    int done_cycle;
-    int link0_before;
-    int quiet_from;
-    int quiet_activity;
+    bit march_checked;
     logic [31:0] data;
+
+    bist_seen_running = 1'b0;
+    bist_seen_clearing = 1'b0;
+    probe_credits_back = 1'b0;
+    returned = 1'b0;
+    march_checked = 1'b0;
+    polls = 0;
+    data = 32'd2;
+    while ((data & 32'h7) != 32'h4 && polls < 3000) begin
+      ring_read(REG_STATUS, data);
+      polls = polls + 1;
+      if (data[1] && !bist_seen_running) begin
+        bist_seen_running = 1'b1;
+        dispatch_stopped = 1'b1;
+        march_cycle = cycle + 300;
+        if (probe) begin
+          probe_before = link_verdicts[0];
+          for (int i = 0; i < BUFFER_DEPTH; i++)
+            directed[0].push_back(next_fragment(pick_context(0)));
+          ring_access(1'b1, REG_CONTROL, 32'd1, status, data);
+          if (status != 0)
+            fail($sformatf("CONTROL write during BIST answered status %0d", status));
+          data = 32'd2;
+        end
+      end
+      if (data[0])
+        bist_seen_clearing = 1'b1;
+      if (data[1] && data[2] != bist_finished)
+        fail($sformatf("STATUS %h during a run: finished bit wrong, %0s run since core reset", data,
+                       bist_finished ? "not the first" : "the first"));
+      if (probe && bist_seen_running && !returned) begin
+        withhold[0] = 1'b0;
+        returned = 1'b1;
+      end
+      if (returned && owed_due[0].size() == 0) begin
+        withhold[0] = 1'b1;
+        probe_credits_back = 1'b1;
+      end
+
+      // Nothing is dispatched or answered in the middle of the march. The
+      // window ends well before the 10,240 cycles of the four backgrounds.
+      if (march_cycle >= 0 && cycle > march_cycle && cycle >= start_cycle + 9000 && !march_checked) begin
+        if (verdict_total + credit_pulses != march_activity)
+          fail($sformatf("%0d verdicts and credit pulses during the BIST march",
+                         verdict_total + credit_pulses - march_activity));
+        march_checked = 1'b1;
+      end
+      cycles(5 + below(10));
+    end
+    if (!bist_seen_running)
+      fail("STATUS never showed BIST running");
+    if (!bist_seen_clearing)
+      fail("STATUS never showed the clearing after BIST");
+    if (bist_seen_running && !march_checked)
+      fail("BIST ended before the quiet window of the march was checked");
+    march_cycle = -1;
+    dispatch_stopped = 1'b0;
+    bist_finished = 1'b1;
+  endtask
+
+  task automatic check_bist_results(input string when);
     logic [31:0] expected_status;
     logic [31:0] expected_fail;
+    if (fault_bank >= 0) begin
+      expected_status = 32'h4 | (32'h100 << fault_bank);
+      expected_fail = 32'h8000_0000 | 32'(fault_bank << 8) | 32'(fault_row);
+    end else begin
+      expected_status = 32'hc;
+      expected_fail = 32'h0;
+    end
+    ring_expect(REG_STATUS, expected_status, {"STATUS after ", when});
+    ring_expect(REG_FAIL, expected_fail, {"FAIL after ", when});
+    for (int n = 0; n < BANKS; n++)
+      ring_expect(REG_SIGN + n, n == fault_bank ? fault_signature : good_signature, {"signature after ", when});
+  endtask
+
+  task automatic test_bist();
+    int status;
+    int start_cycle;
+    logic [31:0] data;
 
     prompt_returns();
     choose_hot(96);
@@ -1997,87 +2300,21 @@ module fre_tb;
       fail($sformatf("CONTROL write answered status %0d", status));
     bist_active = 1'b1;
     start_cycle = cycle;
-    seen_running = 1'b0;
-    seen_clearing = 1'b0;
-    returned = 1'b0;
-    credits_back = 1'b0;
-    quiet_from = -1;
-    quiet_activity = -1;
-    polls = 0;
-    data = 32'd2;
-    while ((data & 32'h7) != 32'h4 && polls < 3000) begin
-      ring_read(REG_STATUS, data);
-      polls = polls + 1;
-      if (data[1] && !seen_running) begin
-        epoch = epoch + 1;
-        seen_running = 1'b1;
-        quiet_from = cycle + 300;
-        link0_before = link_verdicts[0];
-        for (int i = 0; i < BUFFER_DEPTH; i++)
-          directed[0].push_back(next_fragment(pick_context(0)));
-        ring_access(1'b1, REG_CONTROL, 32'd1, status, data);
-        if (status != 0)
-          fail($sformatf("CONTROL write during BIST answered status %0d", status));
-        data = 32'd2;
-      end
-      if (data[0])
-        seen_clearing = 1'b1;
-      if (data[2] && data[1])
-        fail($sformatf("STATUS %h: finished while still running", data));
-      if (seen_running && !returned) begin
-        withhold[0] = 1'b0;
-        returned = 1'b1;
-      end
-      if (returned && owed_due[0].size() == 0) begin
-        withhold[0] = 1'b1;
-        credits_back = 1'b1;
-      end
-
-      // Nothing is dispatched or answered in the middle of the march. The
-      // window ends well before the 10,240 cycles of the four backgrounds.
-      if (quiet_from >= 0 && cycle >= quiet_from && quiet_activity < 0)
-        quiet_activity = verdict_total + credit_pulses;
-      if (quiet_activity >= 0 && cycle >= start_cycle + 9000) begin
-        if (verdict_total + credit_pulses != quiet_activity)
-          fail($sformatf("%0d verdicts and credit pulses during the BIST march",
-                         verdict_total + credit_pulses - quiet_activity));
-        quiet_activity = -2;
-        quiet_from = -1;
-      end
-      cycles(5 + below(10));
-    end
-    done_cycle = cycle;
-    if (quiet_activity != -2)
-      fail("BIST ended before the quiet window of the march was checked");
+    bist_wait(start_cycle, 1'b1);
     bist_active = 1'b0;
-    figure("bist_cycles", done_cycle - start_cycle);
-    if (!seen_running)
-      fail("STATUS never showed BIST running");
-    if (!seen_clearing)
-      fail("STATUS never showed the clearing after BIST");
-    if (!credits_back)
+    figure("bist_cycles", cycle - start_cycle);
+    if (!probe_credits_back)
       fail("link 0 verdict credits were not returned during BIST");
 
     // credits returned during the run are kept
     cycles(200);
-    if (link_verdicts[0] - link0_before != VERDICT_CREDITS)
+    if (link_verdicts[0] - probe_before != VERDICT_CREDITS)
       fail($sformatf("link 0 gave %0d verdicts after BIST on the credits returned during it",
-                     link_verdicts[0] - link0_before));
+                     link_verdicts[0] - probe_before));
     withhold[0] = 1'b0;
     generate_on[0] = 1'b1;
 
-    // results
-    if (fault_bank >= 0) begin
-      expected_status = 32'h4 | (32'h100 << fault_bank);
-      expected_fail = 32'h8000_0000 | 32'(fault_bank << 8) | 32'(fault_row);
-    end else begin
-      expected_status = 32'hc;
-      expected_fail = 32'h0;
-    end
-    ring_expect(REG_STATUS, expected_status, "STATUS after BIST");
-    ring_expect(REG_FAIL, expected_fail, "FAIL after BIST");
-    for (int n = 0; n < BANKS; n++)
-      ring_expect(REG_SIGN + n, n == fault_bank ? fault_signature : good_signature, "signature");
+    check_bist_results("BIST");
     cycles(1000);
     if (epoch_clears == 0)
       fail("no command met a record cleared by BIST");
@@ -2093,6 +2330,451 @@ module fre_tb;
       ring_expect(REG_SIGN + n, 32'd0, "signature after core reset");
     traffic(100);
     cycles(300);
+    traffic(0);
+
+    bist_cases();
+  endtask
+
+  // The directed cases of tests/cases, copied without their comments. Cycle 0
+  // may be any cycle after the grants that follow a core reset, so a case
+  // with a BIST start takes its cycle 0 from the ring edge that carries the
+  // CONTROL write.
+
+  function automatic void case_text(input string name, ref string lines[$]);
+    case (name)
+      "bank_forward_from_write": lines = '{
+        "send 4 0 0x015 0 10 0 0",
+        "send 5 0 0x01d 1000 1010 0 1",
+        "send 6 0 0x015 10 20 0 2",
+        "send 7 0 0x015 20 30 0 3",
+        "send 8 0 0x015 30 40 0 4",
+        "expect 0 accepted 1 1 0",
+        "expect 1 accepted 1 1 0",
+        "expect 2 accepted 1 2 0",
+        "expect 3 accepted 1 3 0",
+        "expect 4 accepted 1 4 0"};
+      "bank_forward_limit": lines = '{
+        "send 4 0 0x015 0 10 0 0",
+        "send 6 0 0x015 10 20 0 1",
+        "send 7 0 0x015 20 30 0 2",
+        "send 8 0 0x01d 1000 1010 0 3",
+        "send 9 0 0x015 30 40 0 4",
+        "send 10 0 0x015 40 50 0 5",
+        "send 11 0 0x015 50 60 0 6",
+        "send 12 0 0x015 60 70 0 7",
+        "send 13 0 0x015 70 80 0 8",
+        "send 14 0 0x015 80 90 0 9",
+        "send 15 0 0x015 90 100 0 10",
+        "send 16 0 0x015 100 110 0 11",
+        "send 17 0 0x015 110 120 0 12",
+        "send 18 0 0x015 120 130 0 13",
+        "send 19 0 0x015 130 140 0 14",
+        "send 20 0 0x015 140 150 0 15",
+        "expect 0 accepted 1 1 0",
+        "expect 1 accepted 1 2 0",
+        "expect 2 accepted 1 3 0",
+        "expect 3 accepted 1 1 0",
+        "expect 4 accepted 1 4 0",
+        "expect 5 accepted 1 5 0",
+        "expect 6 accepted 1 6 0",
+        "expect 7 accepted 1 7 0",
+        "expect 8 accepted 1 8 0",
+        "expect 9 accepted 1 9 0",
+        "expect 10 accepted 1 10 0",
+        "expect 11 accepted 1 11 0",
+        "expect 12 accepted 1 12 0",
+        "expect 13 accepted 1 13 0",
+        "expect 14 accepted 1 14 0",
+        "expect 15 accepted 1 15 0",
+        "passes 3 2"};
+      "bist_idle_link": lines = '{
+        "bist 10",
+        "send 10500 0 0x100 0 10 0 0",
+        "send 10501 0 0x109 0 10 0 1",
+        "send 10502 0 0x112 0 10 0 2",
+        "send 10503 0 0x11b 0 10 0 3",
+        "send 10504 0 0x124 0 10 0 4",
+        "send 10505 0 0x12d 0 10 0 5",
+        "send 10506 0 0x136 0 10 0 6",
+        "send 10507 0 0x13f 0 10 0 7",
+        "expect 0 accepted 1 1 0",
+        "expect 1 accepted 1 1 0",
+        "expect 2 accepted 1 1 0",
+        "expect 3 accepted 1 1 0",
+        "expect 4 accepted 1 1 0",
+        "expect 5 accepted 1 1 0",
+        "expect 6 accepted 1 1 0",
+        "expect 7 accepted 1 1 0"};
+      "bist_lane": lines = '{
+        "bist 13",
+        "send 10 0 0x0a3 0 10 0 0",
+        "send 10500 0 0x0ab 0 10 0 1",
+        "send 10501 0 0x0b3 0 10 0 2",
+        "send 10502 0 0x0bb 0 10 0 3",
+        "send 10503 0 0x0c3 0 10 0 4",
+        "expect 0 accepted 1 1 0",
+        "expect 1 accepted 1 1 0",
+        "expect 2 accepted 1 1 0",
+        "expect 3 accepted 1 1 0",
+        "expect 4 accepted 1 1 0"};
+      "bist_verdict_credits": lines = '{
+        "verdict_credit_delay 40",
+        "bist 12",
+        "send 4 0 0x040 0 10 0 0",
+        "send 5 0 0x041 0 10 0 1",
+        "send 6 0 0x042 0 10 0 2",
+        "send 7 0 0x043 0 10 0 3",
+        "send 10500 0 0x140 0 10 0 4",
+        "send 10501 0 0x141 0 10 0 5",
+        "send 10502 0 0x142 0 10 0 6",
+        "send 10503 0 0x143 0 10 0 7",
+        "expect 0 accepted 1 1 0",
+        "expect 1 accepted 1 1 0",
+        "expect 2 accepted 1 1 0",
+        "expect 3 accepted 1 1 0",
+        "expect 4 accepted 1 1 0",
+        "expect 5 accepted 1 1 0",
+        "expect 6 accepted 1 1 0",
+        "expect 7 accepted 1 1 0"};
+      default: begin
+        lines.delete();
+        fail($sformatf("no case %s", name));
+      end
+    endcase
+  endfunction
+
+  function automatic void split_words(input string line, ref string words[$]);
+    int from;
+    words.delete();
+    from = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      if (i == line.len() || line.getc(i) == " " || line.getc(i) == "\t") begin
+        if (from >= 0)
+          words.push_back(line.substr(from, i - 1));
+        from = -1;
+      end else if (from < 0) begin
+        from = i;
+      end
+    end
+  endfunction
+
+  function automatic int number(input string word);
+    if (word.len() > 2 && word.substr(0, 1) == "0x")
+      return word.substr(2, word.len() - 1).atohex();
+    return word.atoi();
+  endfunction
+
+  function automatic int code_value(input string word);
+    case (word)
+      "accepted":      return ACCEPTED;
+      "overlap":       return OVERLAP;
+      "out_of_ranges": return OUT_OF_RANGES;
+      "complete":      return COMPLETE;
+      default:         fail($sformatf("unknown verdict code %s", word));
+    endcase
+    return -1;
+  endfunction
+
+  // verdicts seen while a case runs
+  bit          case_logging;
+  int          case_link [$];
+  int          case_tag [$];
+  int          case_cycle [$];
+  logic [39:0] case_word [$];
+  int          case_serial [$];
+
+  // Cycles from the ring falling edge that drives a CONTROL write to the
+  // first cycle in which no buffer dispatches, and the cycle 0 of the last
+  // case run.
+  real         bist_delay;
+  bit          bist_calibrated;
+  int          case_origin;
+
+  // Link 0 streams commands over all banks at one a cycle while a BIST run
+  // starts, and its last credit pulse gives the cycle in which dispatch
+  // stopped.
+  task automatic calibrate_bist();
+    int id;
+    int start_cycle;
+
+    wait_quiet(3000);
+    prompt_returns();
+    for (int i = 0; i < 300; i++)
+      directed[0].push_back(next_fragment(bank_context(i % BANKS)));
+    cycles(40);
+    id = ring_issue(request(1'b1, REG_CONTROL, 32'd1));
+    ring_wait(id);
+    if (request_state[id] != REQUEST_ANSWERED || request_status[id] != 0)
+      fail("CONTROL write for the BIST calibration not answered done");
+    bist_active = 1'b1;
+    start_cycle = cycle;
+    bist_wait(start_cycle, 1'b0);
+    bist_active = 1'b0;
+    if (march_pulse_run[0] < BUFFER_DEPTH)
+      fail("link 0 was not dispatching one command a cycle when BIST stopped it");
+    bist_delay = real'(march_last_pulse[0]) - request_time[id] / (core_period * 1ns);
+    bist_calibrated = 1'b1;
+    $display("BIST start takes effect %0.1f core cycles after the ring edge of its write", bist_delay);
+    check_bist_results("the calibration run");
+    wait_quiet(3000);
+  endtask
+
+  task automatic replay_case(input string name, input int bist_shift);
+    string       lines [$];
+    string       words [$];
+    int          send_cycle [$];
+    int          send_link [$];
+    int          send_tag [$];
+    fragment_t   send_fragment [$];
+    bit          send_done [$];
+    int          expect_tag [$];
+    int          expect_code [$];
+    int          expect_ranges [$];
+    int          expect_fragments [$];
+    int          expect_last [$];
+    int          passes_tag [$];
+    int          passes_limit [$];
+    int          entry [$];
+    int          bist_at;
+    int          delay;
+    int          first_send;
+    int          left;
+    int          id;
+    int          start_cycle;
+    int          shown;
+    int          count;
+    bit          issued;
+    bit          polling;
+    realtime     drive_time;
+    real         earliest;
+    fragment_t   fragment;
+    logic [39:0] word;
+
+    case_text(name, lines);
+    bist_at = -1;
+    delay = 1;
+    foreach (lines[i]) begin
+      split_words(lines[i], words);
+      if (words.size() == 0 || words[0].substr(0, 0) == "#")
+        continue;
+      case (words[0])
+        "send": begin
+          fragment.context_id = 11'(number(words[3]));
+          fragment.first = 16'(number(words[4]));
+          fragment.end_offset = 16'(number(words[5]));
+          fragment.last = number(words[6]) != 0;
+          send_cycle.push_back(number(words[1]));
+          send_link.push_back(number(words[2]));
+          send_tag.push_back(number(words[7]));
+          send_fragment.push_back(fragment);
+          send_done.push_back(1'b0);
+        end
+        "bist": bist_at = number(words[1]) + bist_shift;
+        "verdict_credit_delay": delay = number(words[1]);
+        "expect": begin
+          expect_tag.push_back(number(words[1]));
+          expect_code.push_back(code_value(words[2]));
+          expect_ranges.push_back(number(words[3]));
+          expect_fragments.push_back(number(words[4]));
+          expect_last.push_back(number(words[5]));
+        end
+        "passes": begin
+          passes_tag.push_back(number(words[1]));
+          passes_limit.push_back(number(words[2]));
+        end
+        default: fail($sformatf("case %s: unknown line %s", name, lines[i]));
+      endcase
+    end
+    if (bist_at >= 0 && !bist_calibrated)
+      calibrate_bist();
+
+    // fresh records, every credit held
+    traffic(0);
+    wait_quiet(3000);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_grants();
+    for (int link = 0; link < LINKS; link++) begin
+      withhold[link] = 1'b0;
+      set_returns(link, delay, delay, 0);
+    end
+    case_link.delete();
+    case_tag.delete();
+    case_cycle.delete();
+    case_word.delete();
+    case_serial.delete();
+    case_logging = 1'b1;
+
+    // Cycle 0 follows from the ring edge that drives the CONTROL write, which
+    // must come late enough for the first send.
+    while (!ring_idle())
+      @(posedge core_clk);
+    first_send = 1 << 30;
+    foreach (send_cycle[i])
+      if (send_cycle[i] < first_send)
+        first_send = send_cycle[i];
+    if (bist_at >= 0) begin
+      earliest = real'(cycle + 4 + bist_at - first_send) - bist_delay;
+      if (earliest < real'(cycle + 2))
+        earliest = real'(cycle + 2);
+      drive_time = ring_phase * 1ns
+                   + ring_period * 1ns * $ceil((earliest * core_period - ring_phase) / ring_period);
+      case_origin = int'($floor(drive_time / (core_period * 1ns) + bist_delay + 0.5)) - bist_at;
+    end else begin
+      case_origin = cycle + 2;
+    end
+
+    // sends on their cycles, the write on its ring edge
+    left = send_cycle.size();
+    issued = bist_at < 0;
+    polling = 1'b0;
+    branch_done = 1'b0;
+    while (left > 0 || !issued || (bist_at >= 0 && !polling)) begin
+      @(posedge core_clk);
+      foreach (send_cycle[i])
+        if (!send_done[i] && case_origin + send_cycle[i] <= cycle + 1) begin
+          if (case_origin + send_cycle[i] < cycle + 1)
+            fail($sformatf("case %s: send of tag %0d late", name, send_tag[i]));
+          scripted[send_link[i]].push_back(send_fragment[i]);
+          scripted_tag[send_link[i]].push_back(send_tag[i]);
+          send_done[i] = 1'b1;
+          left = left - 1;
+        end
+      if (!issued && $realtime > drive_time - ring_period * 1ns + 0.3ns) begin
+        if (!ring_idle())
+          fail($sformatf("case %s: ring busy when the CONTROL write is due", name));
+        id = ring_issue(request(1'b1, REG_CONTROL, 32'd1));
+        issued = 1'b1;
+      end
+      if (issued && !polling && bist_at >= 0 && request_state[id] == REQUEST_ANSWERED) begin
+        if (request_status[id] != 0)
+          fail($sformatf("case %s: CONTROL write answered status %0d", name, request_status[id]));
+        if (request_time[id] - drive_time > 0.01ns || drive_time - request_time[id] > 0.01ns)
+          fail($sformatf("case %s: CONTROL write driven at %0t, planned for %0t", name,
+                         request_time[id], drive_time));
+        polling = 1'b1;
+        bist_active = 1'b1;
+        start_cycle = cycle;
+        fork
+          begin
+            bist_wait(start_cycle, 1'b0);
+            branch_done = 1'b1;
+          end
+        join_none
+      end
+    end
+    if (bist_at >= 0) begin
+      wait (branch_done);
+      bist_active = 1'b0;
+      check_bist_results({"the run of case ", name});
+    end
+    wait_quiet(5000);
+    case_logging = 1'b0;
+    prompt_returns();
+
+    // expected verdicts, in order for each context
+    foreach (expect_tag[e]) begin
+      entry.push_back(-1);
+      foreach (send_tag[i])
+        if (send_tag[i] == expect_tag[e])
+          foreach (case_tag[v])
+            if (case_tag[v] == send_tag[i] && case_link[v] == send_link[i])
+              entry[e] = v;
+      if (entry[e] < 0) begin
+        fail($sformatf("case %s: no verdict for tag %0d", name, expect_tag[e]));
+        continue;
+      end
+      word = case_word[entry[e]];
+      if (word[24:23] != 2'(expect_code[e]) || word[26:25] != 2'(expect_ranges[e])
+          || word[38:27] != 12'(expect_fragments[e]) || word[39] != 1'(expect_last[e]))
+        fail($sformatf("case %s: tag %0d gave code %0d ranges %0d fragments %0d last %0d, expected %0d %0d %0d %0d",
+                       name, expect_tag[e], word[24:23], word[26:25], word[38:27], word[39],
+                       expect_code[e], expect_ranges[e], expect_fragments[e], expect_last[e]));
+    end
+    foreach (expect_tag[e])
+      for (int f = e + 1; f < expect_tag.size(); f++)
+        if (entry[e] >= 0 && entry[f] >= 0 && case_word[entry[e]][22:12] == case_word[entry[f]][22:12]
+            && case_cycle[entry[f]] <= case_cycle[entry[e]])
+          fail($sformatf("case %s: verdict of tag %0d not after that of tag %0d", name,
+                         expect_tag[f], expect_tag[e]));
+
+    // younger commands of the same bank ahead of a waiting one
+    foreach (passes_tag[p]) begin
+      shown = -1;
+      foreach (send_tag[i])
+        if (send_tag[i] == passes_tag[p])
+          foreach (case_tag[v])
+            if (case_tag[v] == send_tag[i] && case_link[v] == send_link[i])
+              shown = v;
+      if (shown < 0)
+        continue;
+      count = 0;
+      foreach (case_tag[v])
+        if (case_serial[v] > case_serial[shown] && case_cycle[v] < case_cycle[shown]
+            && case_word[v][14:12] == case_word[shown][14:12])
+          count = count + 1;
+      figure({name, "_passes"}, count);
+      if (count > passes_limit[p])
+        fail($sformatf("case %s: tag %0d passed by %0d younger commands of its bank, limit %0d", name,
+                       passes_tag[p], count, passes_limit[p]));
+    end
+  endtask
+
+  // BIST starts while one bank works off a backlog and the others are idle.
+  // Every link sends to that bank only, so each credit pulse names its command.
+  task automatic bist_backlog(input int bank);
+    int status;
+    int start_cycle;
+    logic [31:0] data;
+
+    wait_quiet(3000);
+    prompt_returns();
+    focus_bank = bank;
+    context_mode = MODE_BANK;
+    traffic(100);
+    cycles(60 + below(40));
+    ring_access(1'b1, REG_CONTROL, 32'd1, status, data);
+    if (status != 0)
+      fail($sformatf("CONTROL write answered status %0d", status));
+    bist_active = 1'b1;
+    start_cycle = cycle;
+    bist_wait(start_cycle, 1'b0);
+    bist_active = 1'b0;
+    traffic(0);
+    check_bist_results($sformatf("a run started on a backlog in bank %0d", bank));
+    context_mode = MODE_UNIFORM;
+  endtask
+
+  task automatic bank_cases();
+    replay_case("bank_forward_from_write", 0);
+    replay_case("bank_forward_limit", 0);
+  endtask
+
+  // The lane case needs its start in one exact cycle, which the ring cannot
+  // promise, so its start is swept from three cycles early to three late. At
+  // least one step must see its command merged before the run and one after.
+  task automatic bist_cases();
+    int early_merges;
+    int late_merges;
+    for (int bank = 0; bank < BANKS; bank++)
+      bist_backlog(bank);
+    replay_case("bist_idle_link", 0);
+    replay_case("bist_verdict_credits", 0);
+    early_merges = 0;
+    late_merges = 0;
+    for (int shift = -3; shift <= 3; shift++) begin
+      replay_case("bist_lane", shift);
+      foreach (case_tag[v])
+        if (case_tag[v] == 0 && case_link[v] == 0) begin
+          if (case_cycle[v] < case_origin + 5000)
+            early_merges = early_merges + 1;
+          else
+            late_merges = late_merges + 1;
+        end
+    end
+    figure("bist_lane_merged_before", early_merges);
+    figure("bist_lane_merged_after", late_merges);
+    if (early_merges == 0 || late_merges == 0)
+      fail("BIST start sweep did not cross the dispatch of the lane case's command");
   endtask
 
   function automatic int outstanding_on(input int link);
