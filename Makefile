@@ -60,7 +60,7 @@ model:
 	$(MAKE) -C model
 
 ci:
-	signoff run signoff/fre.toml --only lock,design,bench,mutants
+	signoff run signoff/fre.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early

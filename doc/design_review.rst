@@ -36,8 +36,9 @@ Findings
      - serious
      - Forward only from the UPDATE result register; a command whose context
        is in WRITE waits and reads after the write lands.
-     - Murphi bank model (``make model``); bench run ``+test=collide`` with
-       same-context commands 1 to 4 cycles apart.
+     - Murphi bank model (``make model``) and its counterexample
+       ``bank_forward_from_write``, replayed in ``+test=collide``, which also
+       sends same-context commands 1 to 4 cycles apart.
    * - R3
      - With four east entries the six-cycle east credit loop held a
        forwarding stream to 0.67 updates a cycle.
@@ -60,7 +61,9 @@ Findings
      - BIST closes the west arbiters and waits until every slot counter is
        full, the lanes are empty and every bank is idle; records are cleared
        afterwards.
-     - ``+test=bist`` (started in mid-traffic) on RTL and netlists.
+     - ``+test=bist`` (started in mid-traffic, on a full backlog in each
+       bank, and with the start swept over the lane cycle of the
+       ``bist_lane`` counterexample) on RTL and the synthesized netlist.
    * - R6
      - A toggle handshake replayed the last ring write after a ring reset,
        and a four-cycle core reset could be missed by the ring side.
@@ -77,8 +80,9 @@ Findings
      - ``scan_en`` changes only 5.5 to 7 ns after the last edge with two
        pulses skipped (S3), a ``set_max_delay`` holds it to the mux selects,
        and ``test_mode`` changes only with every clock stopped.
-     - Capture-mode timing in sign-off; the scan shift simulation with
-       ``scan_en`` switching (pending, first full pass).
+     - Capture-mode timing in sign-off; the scan shift simulation
+       (``make scan-sim``, run ``scan-sim-1``), which switches ``scan_en`` at
+       both ends of the window and requires a switch at 2.5 ns to fail.
    * - R8
      - ``scan_en`` was held constant in every mode, so its budget was timed
        nowhere.
@@ -148,7 +152,8 @@ Second review
      - serious
      - At most two younger forwards pass an oldest entry that is blocked only
        by the port; then forwarding stops until it has read.
-     - Murphi bank model (bounded wait); ``+test=collide`` starvation case.
+     - Murphi bank model (bounded wait) and its counterexample
+       ``bank_forward_limit``; the starvation sweep in ``+test=collide``.
    * - S2
      - Credits already held by a core were lost during BIST and clearing, and
        the initial credit count was undefined.
@@ -165,8 +170,10 @@ Second review
      - serious
      - Two ``scan_clk`` pulses are skipped at each change, so the next edge
        is at 12 ns.
-     - Tester rule in the integration notes; scan shift simulation (pending,
-       first full pass).
+     - Tester rule in the integration notes; capture-mode timing of
+       ``scan_en``. The scan shift simulation (``scan-sim-1``) passes with two
+       pulses skipped, but its one-pulse variant also passes because the
+       model has no scan-enable wire delay, so it does not show this case.
    * - S4
      - Separate 50 um grids per rail doubled the bumps that a 50 um array
        gives.

@@ -43,3 +43,9 @@ build = "openroad -no_init -exit tests/faults/move_macro.tcl"
 command = "openroad -no_init -exit flow/check_floorplan.tcl"
 says = "FAIL"
 needs = ["build/fre/4_place.odb"]
+
+# the state register holds only the five encoded states
+[[coverage.exclude]]
+module = "fre_bist_ctrl"
+text = ["default: begin"]
+reason = "no input leads to an unused state code; the default arm only returns a corrupted state to idle"

@@ -25,7 +25,9 @@ routing). The block is not signed off: it has not yet been routed.
 | Setup at SS, placed (ideal clocks, 5% OCV) | WNS no worse than -50 ps at this stage | +41.7 ps | `place-1` |
 | Cells | about 51,000 placed | 50,600 placed without taps, 51,153 synthesized | `place-1` |
 | Utilization | 53% | 53% | `place-1` |
-| Scan chains | 16, within 1% | 600 to 601 flops | `place-1` |
+| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture simulated through all 16 | `place-1`, `scan-sim-1` |
+| Bench mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | `signoff run --only mutants` at commit of this README |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches (one default arm excluded) | `signoff run --only coverage` |
 | Static IR drop, functional at 1.25 x peak | 3% per rail | 1.89% VDD, 2.48% VSS (floorplan model) | `drop-1` |
 | Static IR drop, shift | 3% per rail | 0.10% VDD, 0.14% VSS (floorplan model, flops only) | `drop-1` |
 | Setup and hold in every mode at SS and FF, routed | met | not run yet | |
@@ -41,9 +43,19 @@ reference, cycle and Murphi models, the self-checking testbench, the mode
 constraints, and the flow through placement with scan stitched, checked in CI.
 
 Open: clock trees, routing, GDS and the hand-off views; sign-off in every mode
-on a routed database; the scan shift simulation, the four-state reset
-simulation and the skew and offset script; coverage. Items that fail are
-listed in `signoff/pending`.
+on a routed database; the four-state reset simulation and the skew and
+offset script. Nothing is in `signoff/pending` yet, because no check that CI
+runs fails; the checks that need a routed database have not been run.
+
+Known weaknesses: two mutants survive. One sticks a cell of the shift delay
+line, which only the scan simulation on the netlist exercises; the other
+holds bank 0's idle flag high at the BIST controller, which no bench run has
+shown at the ports (the clearing after each run would erase a write-back lost
+that way, but that is an argument, not a proof). The scan simulation's
+one-skipped-pulse variant passes because its model has no scan-enable wire
+delay, so it does not show the tester-window case that two skipped pulses
+fix. The drop figures come from our own grid model on the floorplan, with
+logic power spread evenly and the shift power counting flops only.
 
 ## Building
 
@@ -61,10 +73,11 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make bench` | `signoff run` of the lock, design and bench checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models and their counterexample cases |
+| `make scan-sim` | shift and capture through every chain on the placed netlist |
 | `make ci` | what CI runs |
 
 The test command, run by `.ci/run`, is `make ci`: `signoff run
-signoff/fre.toml --only lock,design,bench,mutants`, the flow through
+signoff/fre.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan
 check and `signoff run --early` on the placed database.
