@@ -26,8 +26,8 @@ routing). The block is not signed off: it has not yet been routed.
 | Cells | about 51,000 placed | 50,600 placed without taps, 51,153 synthesized | `place-1` |
 | Utilization | 53% | 53% | `place-1` |
 | Scan chains | 16, within 1% | 600 to 601 flops; shift and capture simulated through all 16 | `place-1`, `scan-sim-1` |
-| Bench mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | `signoff run --only mutants` at commit of this README |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches (one default arm excluded) | `signoff run --only coverage` |
+| Bench mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | `ci-1` |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches (one default arm excluded) | `ci-1` |
 | Static IR drop, functional at 1.25 x peak | 3% per rail | 1.89% VDD, 2.48% VSS (floorplan model) | `drop-1` |
 | Static IR drop, shift | 3% per rail | 0.10% VDD, 0.14% VSS (floorplan model, flops only) | `drop-1` |
 | Setup and hold in every mode at SS and FF, routed | met | not run yet | |
