@@ -57,7 +57,8 @@ early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/fre.toml --early $(BUILD_DIR)/4_place.odb
 
 model:
-	$(MAKE) -C model
+	command -v rumur >/dev/null || apt-get install -y rumur
+	$(MAKE) -C model check model
 
 ci:
 	signoff run signoff/fre.toml --only lock,design,bench,coverage,mutants
