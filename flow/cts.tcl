@@ -123,13 +123,21 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Rising clock arrival at a pin, early and late, in ps.
+# Rising clock arrival at a pin, early and late, in ps. A pin can also carry
+# data arrivals on the same clock, from a clock gate's enable or a mux
+# select, and those come well after the clock's own, so the earliest wins.
 proc clock_arrival {pin clock corner} {
   tee -variable text -quiet [list report_arrival -scene $corner $pin]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+  set best {}
+  foreach {- early late} [regexp -all -inline "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text] {
+    if {$best eq "" || $late < [lindex $best 1]} {
+      set best [list $early $late]
+    }
+  }
+  if {$best eq ""} {
     error "no $clock arrival at [get_full_name $pin]"
   }
-  return [list $early $late]
+  return $best
 }
 
 # late arrivals at SS, early ones at FF
@@ -169,11 +177,15 @@ proc buffer_mux {mux name} {
     -buffer_name clkbuf_$name -net_name clknet_$name
 }
 
-proc bank_flops {mux bank} {
+# Scan balancing moves flops between groups, so a bank's pipeline flops are
+# looked for under every group.
+proc bank_flops {muxes bank} {
   set flops {}
-  foreach iterm [group_flops $mux] {
-    if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
-      lappend flops $iterm
+  foreach group {0 1 2 3} {
+    foreach iterm [group_flops [dict get $muxes $group]] {
+      if {[string match "g_bank?\\\[$bank?\\\].u_pipe.*" [[$iterm getInst] getName]]} {
+        lappend flops $iterm
+      }
     }
   }
   return $flops
@@ -216,20 +228,58 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set means [group_means $group_muxes]
 }
+
+# gated branches
+# The tree builder balances the branches behind clock gates only coarsely,
+# and those of the BIST clock gates come out up to 60 ps early. Each gate
+# whose flops are early by more than 12 ps against the mean of the core clock
+# gets a buffer behind it, one a round.
+proc buffer_after {inst name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_$name -net_name clknet_$name
+}
+
+set core_mean [mean [dict values $means]]
+set gates {}
+foreach inst $clock_cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach gate $gates {
+    set flops [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $flops] && $core_mean - [mean [arrivals $flops core_clk ss]] > 12.0} {
+      buffer_after $gate gate_$added
+      incr added
+    }
+  }
+  puts "gated branches round $round: $added delayed"
+  if {$added == 0} {
+    break
+  }
+  incr balance_buffers $added
+  estimate_parasitics -placement
+}
 step_done "group balance"
 
 # macro clocks
 # Each macro gets a buffer of its own beside its clock pin, fed from the
-# ungated tree net that brings it nearest to 40 ps ahead of its bank's
+# ungated tree net that brings it nearest to 60 ps ahead of its bank's
 # pipeline flops at SS. The buffer counts 25 ps, and each um between the
 # net's driver and the pin half a ps, so that a far net loses to a near one.
-# The early clock removes most hold buffers on the macro inputs and gives the
-# read data that much more time into UPDATE.
-set macro_lead 40.0
+# The macro inputs need 50 ps of hold, and a lead of about 30 ps at FF
+# leaves most of them without hold buffers. The read data gets that much
+# more time into UPDATE.
+set macro_lead 60.0
 foreach macro $macros {
   regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
   set mux [dict get $group_muxes [expr {$bank < 4 ? 1 : 2}]]
-  set target [expr {[mean [arrivals [bank_flops $mux $bank] core_clk ss]] - $macro_lead}]
+  set target [expr {[mean [arrivals [bank_flops $group_muxes $bank] core_clk ss]] - $macro_lead}]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] - pin_x pin_y
 
@@ -293,6 +343,15 @@ step_done "legalization"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The ring flops shift with group 1, behind the ring mux's own delay cells,
+# which are trimmed in the RTL to match. The offset is taken here, because
+# after repair the flops report scan_clk arrivals that include the select
+# paths of the muxes.
+set test_offsets {}
+foreach group {1 ring} {
+  lappend test_offsets [mean [arrivals [group_flops [dict get $group_muxes $group]] scan_clk ss]]
+}
 
 proc corner_slack {corner min_max} {
   set scene [sta::find_scene $corner]
@@ -368,7 +427,7 @@ puts $report ""
 puts $report "Macro clock pins against the pipeline flops of their bank (lead = flops - macro)"
 foreach macro $macros {
   regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
-  set flops [bank_flops [dict get $group_muxes [expr {$bank < 4 ? 1 : 2}]] $bank]
+  set flops [bank_flops $group_muxes $bank]
   set pin [sta_pin [$macro findITerm clk]]
   lassign [clock_arrival $pin core_clk ss] - macro_slow
   lassign [clock_arrival $pin core_clk ff] macro_fast
@@ -378,12 +437,8 @@ foreach macro $macros {
 }
 puts $report ""
 
-# The ring flops shift with group 1, behind the ring mux's own delay cells,
-# which are trimmed in the RTL to this figure.
-set group_one [mean [arrivals [group_flops [dict get $group_muxes 1]] scan_clk ss]]
-set ring [mean [arrivals [group_flops [dict get $group_muxes ring]] scan_clk ss]]
-puts $report [format "test mode at SS: ring flops %.1f ps, group 1 flops %.1f ps, ring later by %.1f ps" \
-  $ring $group_one [expr {$ring - $group_one}]]
+puts $report [format "test mode at SS: group 1 flops %.1f ps, ring flops %.1f ps, ring later by %.1f ps" \
+  {*}$test_offsets [expr {[lindex $test_offsets 1] - [lindex $test_offsets 0]}]]
 puts $report ""
 
 set tree_cells 0

@@ -38,6 +38,7 @@ exec $::env(PYTHON_EXE) [file join $flow_dir .. scripts def2gds.py] \
   --lyt $platform_dir/KLayout/asap7.lyt \
   --lef {*}$lef_files \
   --gds {*}$gds_files \
+  --black-box {fakeram_.*} \
   --top fre \
   --out $build_dir/6_final.gds >@stdout 2>@stderr
 

@@ -42,7 +42,7 @@ set_propagated_clock [all_clocks]
 # an error when overflow is left, and detailed routing never starts on it.
 set_global_routing_layer_adjustment M2-M7 0.3
 set congestion_report $build_dir/reports/6_route_congestion.rpt
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report} message]} {
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
   write_db $build_dir/6_1_global_route_failed.odb
   step_done "global route (failed)"
   write_runtime
@@ -61,8 +61,8 @@ report_worst_slack -min -digits 1
 step_done "timing at global route"
 
 # antennas
-# The ASAP7 technology LEF has no antenna rules, so this normally finds
-# nothing. It stays in the flow for a kit that has them.
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# on this kit the repair finds nothing and inserts nothing.
 repair_antennas -iterations 5 -ratio_margin 10
 check_antennas -report_file $build_dir/reports/6_route_antennas_global.rpt
 write_db $build_dir/6_2_antennas.odb
@@ -75,14 +75,15 @@ write_db $build_dir/6_route.odb
 step_done "detailed route"
 
 # Each violation in the router's report starts with its type line.
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+if {![file exists $drc_report]} {
+  error "detailed route wrote no report to $drc_report"
 }
-check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+lappend step_times [list "violations left" $violations]
 puts "detailed route: $violations violations left, report in $drc_report"
+check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
 step_done "checks"
 
 # timing with extracted parasitics

@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the cells' layouts merged in."""
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -13,6 +14,7 @@ def main():
     parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--black-box", default="", help="cells that may lack a layout (regular expression)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -31,43 +33,42 @@ def main():
     if top is None:
         sys.exit(f"def2gds: no cell {args.top} in {args.def_file}")
 
-    # cell names that some layout provides
     provided = set()
     for path in args.gds:
         library = db.Layout()
         library.read(path)
         provided.update(cell.name for cell in library.each_cell())
 
-    # The DEF reader filled each cell with its LEF abstract. Those with a
-    # layout are emptied so that the GDS fills them, the rest stay as they are.
+    # The DEF reader filled each cell with its LEF abstract. A cell with a
+    # layout is emptied for the GDS to fill, and a black box keeps the
+    # abstract's outline and pins.
     black_boxes = []
+    missing = []
     for index in top.called_cells():
         cell = layout.cell(index)
         if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
             continue
         if cell.name in provided:
             cell.clear()
-        else:
+        elif args.black_box and re.fullmatch(args.black_box, cell.name):
             black_boxes.append(cell.name)
+        else:
+            missing.append(cell.name)
+    if missing:
+        sys.exit("def2gds: no layout for " + " ".join(sorted(missing)))
 
     for path in args.gds:
         layout.read(path)
 
-    # Only the top and what it calls are written, so the cells of the kit
-    # that the design does not use stay out.
+    # The top and what it calls go out, the rest of the kit's cells stay out.
     output = db.Layout()
     output.dbu = layout.dbu
-    output_top = output.create_cell(args.top)
-    output_top.copy_tree(layout.cell(args.top))
+    output.create_cell(args.top).copy_tree(top)
 
-    empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != args.top]
     for name in sorted(black_boxes):
-        print(f"def2gds: {name} has no layout and stays a black box (LEF outline and pins)")
-    if empty:
-        sys.exit("def2gds: empty cells " + " ".join(sorted(empty)))
-
+        print(f"def2gds: {name} stays a black box")
     output.write(args.out)
-    print(f"def2gds: {args.out}, {sum(1 for _ in output.each_cell())} cells")
+    print(f"def2gds: wrote {args.out} with {output.cells()} cells")
 
 
 if __name__ == "__main__":
