@@ -10,7 +10,7 @@ export TMPDIR = /tmp
 RTL = $(shell cat flow/rtl_files.txt 2>/dev/null)
 SDC = $(wildcard flow/sdc/*.sdc)
 
-.PHONY: all synth floorplan pdn place check-floorplan drop bumps scan-sim early bench ci model signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish check-floorplan drop bumps scan-sim early bench ci model signoff clean FORCE
 
 all: place
 
@@ -42,6 +42,19 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/stamps/pdn
 place: $(BUILD_DIR)/4_place.odb
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/stamps/place
 	$(OPENROAD) -log $(BUILD_DIR)/logs/4_place.log flow/place.tcl
+
+# clock trees, routing and finish
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_cts.log flow/cts.tcl
+
+route: $(BUILD_DIR)/6_route.odb
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/route.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_route.log flow/route.tcl
+
+finish: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb flow/finish.tcl scripts/def2gds.py
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/finish.tcl
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl

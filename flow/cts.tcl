@@ -270,8 +270,9 @@ step_done "group balance"
 # macro clocks
 # Each macro gets a buffer of its own beside its clock pin, fed from the
 # ungated tree net that brings it nearest to 60 ps ahead of its bank's
-# pipeline flops at SS. The buffer counts 25 ps, and each um between the
-# net's driver and the pin half a ps, so that a far net loses to a near one.
+# pipeline flops at SS. The new stage counts 25 ps and 0.45 ps for each um of
+# wire from the net's driver, as measured on this tree, and a quarter ps for
+# each um is added to the cost, so that a near net wins over a far one.
 # The macro inputs need 50 ps of hold, and a lead of about 30 ps at FF
 # leaves most of them without hold buffers. The read data gets that much
 # more time into UPDATE.
@@ -301,7 +302,7 @@ foreach macro $macros {
       lassign [$output getAvgXY] - x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       set arrival [lindex [clock_arrival [sta_pin $output] core_clk ss] 1]
-      set cost [expr {abs($arrival + 25.0 - $target) + 0.5 * $distance}]
+      set cost [expr {abs($arrival + 25.0 + 0.45 * $distance - $target) + 0.25 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $output $distance]
       }
@@ -345,9 +346,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The ring flops shift with group 1, behind the ring mux's own delay cells,
-# which are trimmed in the RTL to match. The offset is taken here, because
-# after repair the flops report scan_clk arrivals that include the select
-# paths of the muxes.
+# which are trimmed in the RTL to match. The offset is taken before repair,
+# because later in the same session the scan_clk arrivals at the flops read
+# about 2 ns late, which we have not traced.
 set test_offsets {}
 foreach group {1 ring} {
   lappend test_offsets [mean [arrivals [group_flops [dict get $group_muxes $group]] scan_clk ss]]

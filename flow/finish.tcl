@@ -3,12 +3,16 @@ source [file join [file dirname [info script]] common.tcl]
 
 set run_start [clock seconds]
 read_database $build_dir/6_route.odb
-set block [ord::get_db_block]
 
 # fill
 # Decap cells carry M1 shapes that could break spacing to the routed pins,
-# so the rows take plain fillers only.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# so the rows take plain fillers only. The filler beside a cell must share
+# its threshold implant, so every flavour is offered.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 
 global_connect

@@ -18,6 +18,9 @@ proc write_runtime {} {
     puts $runtime [format "%-28s %6d s" {*}$entry]
   }
   puts $runtime [format "%-28s %6d s" total [expr {[clock seconds] - $run_start}]]
+  if {[info exists ::violations]} {
+    puts $runtime "router violations left $::violations"
+  }
   close $runtime
 }
 
@@ -81,7 +84,6 @@ if {![file exists $drc_report]} {
 set handle [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-lappend step_times [list "violations left" $violations]
 puts "detailed route: $violations violations left, report in $drc_report"
 check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
 step_done "checks"

@@ -26,6 +26,9 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = args.lef
     options.lefdef_config.read_lef_with_def = False
+    # Every macro gets its LEF geometry, even one that names a FOREIGN
+    # layout, so a black box keeps an outline and pins.
+    options.lefdef_config.macro_resolution_mode = 1
 
     layout = db.Layout()
     layout.read(args.def_file, options)

@@ -13,7 +13,9 @@ corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 ![Placement of fre](doc/layout.png)
 
 The layout above is run `place-1` (placement, before clock trees and
-routing). The block is not signed off: it has not yet been routed.
+routing). A first routed trial (`route-1`) misses setup by 15 ps; the block
+is not signed off, and `signoff run` has not yet been run on a routed
+database.
 
 ## Targets and results
 
@@ -30,7 +32,10 @@ routing). The block is not signed off: it has not yet been routed.
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.4% branches (one default arm excluded) | `ci-1` |
 | Static IR drop, functional at 1.25 x peak | 3% per rail | 1.89% VDD, 2.48% VSS (floorplan model) | `drop-1` |
 | Static IR drop, shift | 3% per rail | 0.10% VDD, 0.14% VSS (floorplan model, flops only) | `drop-1` |
-| Setup and hold in every mode at SS and FF, routed | met | not run yet | |
+| Setup at SS after routing and extraction (flow's own report) | met | -15.2 ps on 2 endpoints, 0 DRC markers from the router | `route-1` |
+| Core-clock skew at SS | 80 ps | 85.5 ps (groups 41 to 67 ps) | `route-1` |
+| Hold buffers | under 8% of cell area | 4.2% | `route-1` |
+| Setup and hold in every mode at SS and FF, signed off | met | sign-off not run yet | |
 | Skew, group offsets, SLVT share, hold buffers | see the specification | not measured on a clock tree yet | |
 
 Figures from the SS corner rest on the macro's typical-only timing view
