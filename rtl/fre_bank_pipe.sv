@@ -33,17 +33,25 @@ module fre_bank_pipe
   localparam int CREDIT_W = $clog2(EAST_DEPTH + 1);
 
   // east credits
+  // The enable is registered from the next count, because the count's
+  // compare sat at the head of the queue's select and clock-gate path.
   logic [CREDIT_W-1:0] credit_count;
+  logic [CREDIT_W-1:0] credit_next;
+  logic                credit_available;
+
+  assign credit_next = credit_count - CREDIT_W'(issue_valid) + CREDIT_W'(east_credit_return);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_count <= CREDIT_W'(EAST_DEPTH);
+      credit_available <= 1'b1;
     end else begin
-      credit_count <= credit_count - CREDIT_W'(issue_valid) + CREDIT_W'(east_credit_return);
+      credit_count <= credit_next;
+      credit_available <= credit_next != '0;
     end
   end
 
-  assign issue_enable = credit_count != '0;
+  assign issue_enable = credit_available;
 
   // ISSUE to UPDATE
   bank_cmd_t upd_cmd;

@@ -4,7 +4,7 @@
 // ring flops follow group 1 through a short delay line of their own.
 module fre_clocking #(
   parameter int SCAN_DELAY_CELLS = 10,
-  parameter int RING_DELAY_CELLS = 2
+  parameter int RING_DELAY_CELLS = 1
 ) (
   input  logic       core_clk,
   input  logic       core_rst_n,
