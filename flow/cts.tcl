@@ -323,6 +323,53 @@ foreach macro $macros {
 estimate_parasitics -placement
 step_done "macro clocks"
 
+# leaf trim
+# The early tail of the core clock comes from short and gated branches, and
+# it alone took the skew past 80 ps on the first trial. Flops clocked more
+# than 15 ps before the mean at SS get one more buffer, shared by the early
+# loads of each leaf net and placed at their centre, and a second round
+# catches those still early.
+set core_flops {}
+foreach group {0 1 2 3} {
+  lappend core_flops {*}[group_flops [dict get $group_muxes $group]]
+}
+set trim_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  set times [arrivals $core_flops core_clk ss]
+  set core_mean [mean $times]
+  puts [format "leaf trim round %d: mean %.1f ps, skew %.1f ps at SS" $round $core_mean [spread $times]]
+  set early {}
+  foreach iterm $core_flops time $times {
+    if {$core_mean - $time > 15.0} {
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {net_name loads} $early {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lappend pins [sta_pin $iterm]
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clkbuf_trim_$trim_buffers -net_name clknet_trim_$trim_buffers
+    incr trim_buffers
+  }
+  estimate_parasitics -placement
+}
+set times [arrivals $core_flops core_clk ss]
+puts [format "leaf trim: %d buffers, mean %.1f ps, skew %.1f ps at SS" $trim_buffers [mean $times] [spread $times]]
+incr balance_buffers $trim_buffers
+step_done "leaf trim"
+
 # Repair keeps its hands off the clock muxes, the clock gates and the delay
 # line. The tree cells are locked once legal, so that the repair buffers
 # placed later cannot push them around and undo the balance.

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Scan shift and capture simulation of the placed fre netlist
+# Scan shift and capture simulation of the placed or routed fre netlist
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 BUILD_DIR=${BUILD_DIR:-build/fre}
 SIM_DIR=${SIM_DIR:-build/scan_sim}
 THREADS=${THREADS:-3}
+SCAN_DB=${SCAN_DB:-$BUILD_DIR/4_place.odb}
 export TMPDIR=/tmp
 
 fail() {
@@ -16,7 +17,7 @@ fail() {
 for tool in openroad yosys iverilog vvp awk; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-for file in "$BUILD_DIR/4_place.odb" "$BUILD_DIR/scan_chains.txt"; do
+for file in "$SCAN_DB" "$BUILD_DIR/scan_chains.txt"; do
   [ -f "$file" ] || fail "no $file"
 done
 mkdir -p "$SIM_DIR"
@@ -24,7 +25,7 @@ started=$(date +%s)
 
 # netlist without power pins
 cat > "$SIM_DIR/write_netlist.tcl" <<EOF
-read_db $BUILD_DIR/4_place.odb
+read_db $SCAN_DB
 write_verilog $SIM_DIR/fre_place.v
 EOF
 rm -f "$SIM_DIR/fre_place.v"

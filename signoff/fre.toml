@@ -49,3 +49,25 @@ needs = ["build/fre/4_place.odb"]
 module = "fre_bist_ctrl"
 text = ["default: begin"]
 reason = "no input leads to an unused state code; the default arm only returns a corrupted state to idle"
+
+# clock-domain crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the ring access handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_clocking.u_core_reset_sync.u_sync.stage", "u_clocking.u_core_reset_ring_sync.u_sync.stage", "u_clocking.u_ring_reset_sync.u_sync.stage", "u_clocking.u_ring_reset_core_sync.u_sync.stage"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in each domain that sees the reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_start"]
+reason = "access words held in the ring domain while request is high; the core reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data", "u_regs.answer_status"]
+reason = "answer held in the core domain from acknowledge until request falls; the ring node sends it only after the synchronized acknowledge completes the access"
