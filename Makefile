@@ -8,7 +8,8 @@ export BUILD_DIR THREADS QUEUE_DEPTH
 export TMPDIR = /tmp
 
 RTL = $(shell cat flow/rtl_files.txt 2>/dev/null)
-SDC = $(wildcard flow/sdc/*.sdc)
+# the flow reads only its own constraints, the mode files are for sign-off
+SDC = flow/sdc/fre_flow.sdc flow/sdc/fre_common.sdc flow/sdc/fre_links.sdc
 
 .PHONY: all synth floorplan pdn place cts route finish check-floorplan drop bumps scan-sim early bench ci model signoff clean FORCE
 
@@ -16,7 +17,7 @@ all: place
 
 # stamps follow the content of each stage's inputs
 $(BUILD_DIR)/stamps/synth: FORCE
-	@scripts/stamp.sh $@ $(RTL) flow/rtl_files.txt flow/synth.tcl Makefile
+	@echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" | scripts/stamp.sh $@ - $(RTL) flow/rtl_files.txt flow/synth.tcl
 $(BUILD_DIR)/stamps/floorplan: FORCE
 	@scripts/stamp.sh $@ flow/common.tcl flow/floorplan.tcl $(SDC)
 $(BUILD_DIR)/stamps/pdn: FORCE
@@ -75,6 +76,8 @@ model:
 
 ci:
 	signoff run signoff/fre.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) reset-sim
+	$(MAKE) reset-sim-fault
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -89,3 +92,11 @@ bumps: $(BUILD_DIR)/3_pdn.odb
 # scan shift and capture simulation through every chain
 scan-sim: $(BUILD_DIR)/4_place.odb
 	scripts/scan_sim.sh
+
+# four-state reset simulation of the RTL, and its fault runs
+.PHONY: reset-sim reset-sim-fault
+reset-sim:
+	scripts/reset_sim.sh
+
+reset-sim-fault:
+	scripts/reset_sim.sh --fault

@@ -78,8 +78,9 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 # paths between groups
 # No chain leaves its group, so in shift every path into a later group ends
 # on a D pin that scan_en deselects, or on a macro pin whose contents do not
-# matter while shifting. The later group is clocked 1 to 2 ns after the
-# launch, so hold on these paths means nothing. Setup stays timed.
-set_false_path -hold -from [get_clocks shift_group0] -to [get_clocks {shift_group1 shift_group2}]
-set_false_path -hold -from [get_clocks shift_group1] -to [get_clocks {shift_group2 shift_group3}]
+# matter while shifting. The later group is clocked 1 to 3 ns after the
+# launch, so hold on these paths means nothing. Setup stays timed. The ring
+# flops shift with group 1.
+set_false_path -hold -from [get_clocks shift_group0] -to [get_clocks {shift_group1 shift_group2 shift_group3 shift_ring}]
+set_false_path -hold -from [get_clocks {shift_group1 shift_ring}] -to [get_clocks {shift_group2 shift_group3}]
 set_false_path -hold -from [get_clocks shift_group2] -to [get_clocks shift_group3]
