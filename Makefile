@@ -11,7 +11,7 @@ RTL = $(shell cat flow/rtl_files.txt 2>/dev/null)
 # the flow reads only its own constraints, the mode files are for sign-off
 SDC = flow/sdc/fre_flow.sdc flow/sdc/fre_common.sdc flow/sdc/fre_links.sdc
 
-.PHONY: all synth floorplan pdn place cts route finish check-floorplan drop bumps scan-sim early bench ci model signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
 
 all: place
 
@@ -53,8 +53,13 @@ route: $(BUILD_DIR)/6_route.odb
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/route.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_route.log flow/route.tcl
 
+# repair with extracted parasitics and an incremental route
+eco: $(BUILD_DIR)/6_eco.odb
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco.log flow/eco.tcl
+
 finish: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb flow/finish.tcl scripts/def2gds.py
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb flow/finish.tcl scripts/def2gds.py
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/finish.tcl
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
@@ -62,6 +67,23 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 
 drop: $(BUILD_DIR)/3_pdn.odb
 	/usr/bin/python3 scripts/ir_drop.py $(BUILD_DIR)/3_pdn.odb
+
+# drop on the routed database at 1.25 x functional peak and in shift, with maps
+# The database is not a prerequisite, so that a stale stamp never starts the
+# finish stage from here. A missing database fails the check.
+IR_ODB ?= $(BUILD_DIR)/6_final.odb
+ir-final:
+	/usr/bin/python3 scripts/ir_drop.py --final --threads 2 --bumps signoff/fre.bumps.toml $(IR_ODB)
+
+# The same check fed at two pads a rail must fail.
+ir-final-fault:
+	/usr/bin/python3 scripts/ir_drop.py --final --threads 2 --bumps signoff/fre.bumps.toml --only-bumps 2 \
+	  --build-dir $(BUILD_DIR)/ir_fault $(IR_ODB); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "OVER THE LIMIT" $(BUILD_DIR)/ir_fault/reports/ir_final.rpt; then \
+	  echo "ir-final-fault: the drop check failed on two pads a rail, as it must"; \
+	else \
+	  echo "ir-final-fault: FAIL, the drop check did not find the missing pads"; exit 1; \
+	fi
 
 # sign-off runs
 bench:
@@ -100,3 +122,20 @@ reset-sim:
 
 reset-sim-fault:
 	scripts/reset_sim.sh --fault
+
+# scan simulation on the routed netlist
+scan-sim-final: $(BUILD_DIR)/6_final.odb
+	SCAN_DB=$(BUILD_DIR)/6_final.odb SIM_DIR=build/scan_sim_final scripts/scan_sim.sh
+
+# Full sign-off from the sources: every stage, the hand-off views, the
+# project's own checks and the sign-off command in every mode and corner.
+# Each step runs even when an earlier one fails, and any failure fails the
+# target.
+SIGNOFF_JOBS ?= 8
+signoff: $(BUILD_DIR)/6_final.odb
+	@status=0; \
+	for step in views scan-sim-final reset-sim check-clocks check-cells ir-final; do \
+	  $(MAKE) $$step || { echo "signoff: make $$step failed"; status=1; }; \
+	done; \
+	signoff run signoff/fre.toml -j $(SIGNOFF_JOBS) --out build/signoff/fre || status=1; \
+	exit $$status

@@ -179,9 +179,12 @@ holds the ring node, has a second mux for the ring flops. A mux passes the
 functional clock while ``test_mode`` is 0. In test mode it passes
 ``scan_clk`` in capture and its tap of ``fre_delay_line`` in shift. The delay
 line sits ahead of the muxes, so the group trees, which are balanced to each
-other on the core clock, do not change the offsets. The ring mux's test input
-has a few delay cells, trimmed with the taps at SS after the trees are built
-so that the ring flops arrive with the rest of group 1.
+other on the core clock, do not change the offsets. The ring tree is about
+0.2 ns shorter than a group tree, so the ring mux's test input has a short
+delay of its own, one HB4 cell between two inverters (about 0.15 ns at SS).
+It was trimmed from two HB4 cells after the first routed trial, which clocked
+the ring flops 90 ps after group 1, and now puts them within about 30 ps of
+group 1.
 
 Staggering the groups by a quarter of the shift period spreads the shift
 current of the 10,000 or so flops over four instants. Every chain stays

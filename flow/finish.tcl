@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set run_start [clock seconds]
-read_database $build_dir/6_route.odb
+read_database $build_dir/6_eco.odb
 
 # fill
 # Decap cells carry M1 shapes that could break spacing to the routed pins,

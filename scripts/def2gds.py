@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
     parser.add_argument("--black-box", default="", help="cells that may lack a layout (regular expression)")
+    parser.add_argument("--outline-layer", default="235/0", help="layer/datatype that a black box keeps")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -27,7 +28,7 @@ def main():
     options.lefdef_config.lef_files = args.lef
     options.lefdef_config.read_lef_with_def = False
     # Every macro gets its LEF geometry, even one that names a FOREIGN
-    # layout, so a black box keeps an outline and pins.
+    # layout, so a black box has an outline.
     options.lefdef_config.macro_resolution_mode = 1
 
     layout = db.Layout()
@@ -43,8 +44,7 @@ def main():
         provided.update(cell.name for cell in library.each_cell())
 
     # The DEF reader filled each cell with its LEF abstract. A cell with a
-    # layout is emptied for the GDS to fill, and a black box keeps the
-    # abstract's outline and pins.
+    # layout is emptied for the GDS to fill.
     black_boxes = []
     missing = []
     for index in top.called_cells():
@@ -62,6 +62,17 @@ def main():
 
     for path in args.gds:
         layout.read(path)
+
+    # A black box keeps only its outline, as in the kit's own flow. Its LEF
+    # pins and supply straps on M4 lie 24 nm apart, which the DRC deck would
+    # count as a tip-to-tip spacing error of the block.
+    outline = tuple(int(part) for part in args.outline_layer.split("/"))
+    for name in black_boxes:
+        cell = layout.cell(name)
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if (info.layer, info.datatype) != outline:
+                cell.shapes(index).clear()
 
     # The top and what it calls go out, the rest of the kit's cells stay out.
     output = db.Layout()

@@ -23,10 +23,18 @@ done
 mkdir -p "$SIM_DIR"
 started=$(date +%s)
 
-# netlist without power pins
+# netlist without power pins or fillers
 cat > "$SIM_DIR/write_netlist.tcl" <<EOF
 read_db $SCAN_DB
-write_verilog $SIM_DIR/fre_place.v
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[string match FILLER* [\$master getName]]} {
+      lappend fillers [\$master getName]
+    }
+  }
+}
+write_verilog -remove_cells \$fillers $SIM_DIR/fre_place.v
 EOF
 rm -f "$SIM_DIR/fre_place.v"
 openroad -no_init -exit -threads "$THREADS" -log "$SIM_DIR/write_netlist.log" \

@@ -1,0 +1,189 @@
+# Repair on the routed database with extracted parasitics, then an incremental route
+
+# Hold is mended at FF in the same session that keeps setup at SS.
+set ::env(CORNERS) "ss ff"
+source [file join [file dirname [info script]] common.tcl]
+
+set run_start [clock seconds]
+set step_start $run_start
+set step_times {}
+proc step_done {name} {
+  global step_start step_times
+  set now [clock seconds]
+  lappend step_times [list $name [expr {$now - $step_start}]]
+  set step_start $now
+}
+
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+read_database $build_dir/6_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set sdc_file [file join $flow_dir sdc fre_flow.sdc]
+if {[info exists ::env(FRE_SDC)]} {
+  set sdc_file $::env(FRE_SDC)
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# derates as at sign-off
+# The macro has only a typical view, so it gets twice the cell derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# One rule set serves both corners.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
+
+proc slack_summary {} {
+  set lines {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach min_max {max min} {
+      lappend lines [format "%s %-5s WNS %7.1f ps  TNS %9.1f ps" $corner \
+        [expr {$min_max eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+    }
+  }
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
+  lappend lines "slew and capacitance violators: [regexp -all -line {VIOLATED} $text]"
+  return [join $lines \n]
+}
+set summary_before [slack_summary]
+puts $summary_before
+step_done "timing before"
+
+# The clock trees stay as built.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(clkbuf|clkload|delaybuf)} $name] || [string match ICG* $master]
+      || [regexp {^u_clocking\.(g_group|g_shift|u_ring_mux|u_scan_delay|u_ring_delay)} [string map {\\ ""} $name]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# cells as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -max_utilization 75
+# A few ps of hold margin cover the block's use in a flat top-level
+# analysis and the wires that the incremental route changes.
+repair_timing -hold -hold_margin 8 -max_utilization 75
+step_done "repair"
+
+# Only new and resized cells move: the others are locked while the placer
+# legalizes, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of every new, resized or moved cell lose their wires and are
+# routed again.
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $now} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+set removed 0
+dict for {name -} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $changed resized or moved, $removed removed, $rerouted nets rerouted"
+global_route -end_incremental
+step_done "placement and global route"
+
+set drc_report $build_dir/reports/6_eco_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+write_db $build_dir/6_eco.odb
+step_done "detailed route"
+
+if {![file exists $drc_report]} {
+  error "detailed route wrote no report to $drc_report"
+}
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco detailed route: $violations violations left, report in $drc_report"
+
+# timing with extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
+set summary_after [slack_summary]
+step_done "extraction and timing"
+
+set report [open $build_dir/reports/6_eco.rpt w]
+puts $report "ECO on the routed database, extracted parasitics, 5% derates"
+puts $report ""
+puts $report "before"
+puts $report $summary_before
+puts $report ""
+puts $report "after"
+puts $report $summary_after
+puts $report ""
+puts $report "$added cells added, $changed resized or moved, $removed removed, $rerouted nets rerouted"
+puts $report "router violations left $violations"
+puts $report ""
+foreach entry $step_times {
+  puts $report [format "%-28s %6d s" {*}$entry]
+}
+puts $report [format "%-28s %6d s" total [expr {[clock seconds] - $run_start}]]
+close $report
+puts [read [open $build_dir/reports/6_eco.rpt]]
