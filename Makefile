@@ -68,9 +68,10 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 drop: $(BUILD_DIR)/3_pdn.odb
 	/usr/bin/python3 scripts/ir_drop.py $(BUILD_DIR)/3_pdn.odb
 
-# drop on the routed database at 1.25 x functional peak and in shift, with maps
-# The database is not a prerequisite, so that a stale stamp never starts the
-# finish stage from here. A missing database fails the check.
+# drop on the routed database
+# The database is not a prerequisite, because a newer flow script would
+# otherwise start the finish stage from here. A missing database fails the
+# check.
 IR_ODB ?= $(BUILD_DIR)/6_final.odb
 ir-final:
 	/usr/bin/python3 scripts/ir_drop.py --final --threads 2 --bumps signoff/fre.bumps.toml $(IR_ODB)
