@@ -29,7 +29,8 @@ Findings
        that clearing.
      - Bench runs ``+test=reset``, ``+test=bist`` (first commands after the
        run) and every run's start from random SRAM contents; the four-state
-       reset simulation (pending, first full pass).
+       reset simulation (``make reset-sim``, in CI), which catches each of
+       five planted faults (``make reset-sim-fault``).
    * - R2
      - A forward from WRITE had no source: B read the WRITE register after it
        held another command's record, so A's update was lost.
@@ -80,9 +81,11 @@ Findings
      - ``scan_en`` changes only 5.5 to 7 ns after the last edge with two
        pulses skipped (S3), a ``set_max_delay`` holds it to the mux selects,
        and ``test_mode`` changes only with every clock stopped.
-     - Capture-mode timing in sign-off; the scan shift simulation
-       (``make scan-sim``, run ``scan-sim-1``), which switches ``scan_en`` at
-       both ends of the window and requires a switch at 2.5 ns to fail.
+     - Capture-mode timing in sign-off; the scan shift simulation on the
+       placed netlist (``make scan-sim``, run ``scan-sim-1``) and on the
+       routed one (``make scan-sim-final``, run ``signoff-1``), which switches
+       ``scan_en`` at both ends of the window and requires a switch at 2.5 ns
+       to fail.
    * - R8
      - ``scan_en`` was held constant in every mode, so its budget was timed
        nowhere.
@@ -96,15 +99,17 @@ Findings
      - serious
      - Delay cells on the ring mux's test input, trimmed with the taps at SS
        and checked at FF.
-     - Skew and offset script per group, ring flops included (pending, first
-       full pass).
+     - Skew and offset script per group, ring flops included
+       (``make check-clocks`` on the routed database, run ``signoff-1``).
    * - R10
      - Static drop over the macro row exceeded 3% with one feed per bump.
      - serious
      - Grid designed for the row, pad-wide feed points, denser straps over
        the row, the bump array stated in the integration notes.
      - Drop script on the floorplan with macro power on the footprints
-       (``make drop``); ``signoff run`` ir at the final database.
+       (``make drop``, run ``drop-1``) and on the routed database at 1.25
+       times the functional peak and in shift (``make ir-final``, run
+       ``signoff-1``); ``signoff run`` ir at its workload power.
    * - R11
      - A verdict credit counter reset while the core still held verdicts.
      - minor

@@ -44,6 +44,32 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_route.spef
 }
 
+# clock pins above a slew at SS, by net
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc slow_clock_pins {limit} {
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[string match SDF* [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[get_property [sta_pin $iterm] slew_max] > $limit} {
+      dict lappend slow [[$iterm getNet] getName] $iterm
+    }
+  }
+  return $slow
+}
+
 proc slack_summary {} {
   set lines {}
   foreach corner {ss ff} {
@@ -57,6 +83,11 @@ proc slack_summary {} {
   }
   tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
   lappend lines "slew and capacitance violators: [regexp -all -line {VIOLATED} $text]"
+  set clock_pins 0
+  foreach {net loads} [slow_clock_pins 60.0] {
+    incr clock_pins [llength $loads]
+  }
+  lappend lines "clock pins over 60 ps at SS: $clock_pins"
   return [join $lines \n]
 }
 set summary_before [slack_summary]
@@ -83,6 +114,37 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 repair_design -slew_margin 10 -cap_margin 10
+
+# slow clock edges
+# Leaf nets spread over a bank's BIST flops or the ring flops gave clock-pin
+# slews up to 78 ps at TT on the first routed trial, where 60 ps is allowed.
+# Those slews are set by the wire and lie about 6 ps below SS, so the loads
+# of each leaf net above 60 ps at SS move behind a buffer of their own,
+# placed at their centre.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slow_clocks [slow_clock_pins 60.0]
+set slew_buffers 0
+set slow_pins 0
+dict for {net_name loads} $slow_clocks {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lappend pins [sta_pin $iterm]
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  incr slow_pins $count
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+  # insert_buffer may add a number to the names it is given
+  [[[[lindex $loads 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
+  incr slew_buffers
+}
+puts "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
 repair_timing -setup -skip_last_gasp -max_utilization 75
 # A few ps of hold margin cover the block's use in a flat top-level
 # analysis and the wires that the incremental route changes.
