@@ -62,6 +62,128 @@ finish: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb flow/finish.tcl scripts/def2gds.py
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/finish.tcl
 
+# hand-off views and the clock and cell checks on the routed database
+# As for ir-final, the database is no prerequisite, and a missing file fails
+# the target. The sessions run one at a time on two threads each.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+FAULT_DIR ?= build/faults
+CHECK_OPENROAD = openroad -no_init -exit -threads 2
+
+.PHONY: views views-fault check-clocks check-clocks-fault check-cells check-cells-fault
+
+views:
+	VIEWS_DIR=$(VIEWS_DIR) $(CHECK_OPENROAD) flow/views.tcl
+
+# A copy of the views whose fast model comes from a session with the slow
+# corner loaded as well. Its clock to output is then the slow one, and the
+# check of the views must fail. It needs the views of 'make views'.
+define views_fault_tcl
+set ::env(CORNERS) "ss ff"
+source flow/common.tcl
+read_database $$build_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/fre_views.sdc
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $$corner $$::env(VIEW_SPEF)
+}
+write_timing_model -scene ff -library_name fre_ff -cell_name fre $$build_dir/views/fre_ff.lib
+endef
+export views_fault_tcl
+
+views-fault:
+	rm -rf $(FAULT_DIR)/views
+	mkdir -p $(FAULT_DIR)/views
+	for file in 6_final.odb 6_final.v 6_route.spef 6_eco.spef; do \
+	  if [ -f $(BUILD_DIR)/$$file ]; then ln -s $(abspath $(BUILD_DIR))/$$file $(FAULT_DIR)/views/$$file; fi; \
+	done
+	cp -r $(VIEWS_DIR) $(FAULT_DIR)/views/views
+	printf '%s\n' "$$views_fault_tcl" > $(FAULT_DIR)/views/make_fault.tcl
+	spef=$$(ls $(FAULT_DIR)/views/6_eco.spef $(FAULT_DIR)/views/6_route.spef 2>/dev/null | head -1); \
+	BUILD_DIR=$(FAULT_DIR)/views VIEW_SPEF=$$spef $(CHECK_OPENROAD) $(FAULT_DIR)/views/make_fault.tcl
+	BUILD_DIR=$(FAULT_DIR)/views VIEWS_DIR=$(FAULT_DIR)/views/views VIEWS_CHECK_ONLY=1 \
+	  $(CHECK_OPENROAD) flow/views.tcl; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  clock to output: ff below tt below ss" $(FAULT_DIR)/views/reports/views.rpt; then \
+	  echo "views-fault: the view check failed on the two-corner fast model, as it must"; \
+	else \
+	  echo "views-fault: FAIL, the view check did not find the slow fast model"; exit 1; \
+	fi
+
+check-clocks:
+	$(CHECK_OPENROAD) scripts/check_clocks.tcl
+
+check-cells:
+	$(CHECK_OPENROAD) scripts/check_cells.tcl
+
+# A copy of the database whose shift tap 3 has plain buffers for its delay
+# cells, so group 3 clocks about 0.75 ns early and its offset must fail.
+define clock_fault_tcl
+read_db $$::env(BUILD_DIR)/6_final.odb
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_clocking\.u_scan_delay\.g_tap\\\[3\\\]\.g_(early|late)} [$$inst getName]]} {
+    $$inst setDoNotTouch 0
+    $$inst swapMaster $$buffer
+    incr swapped
+  }
+}
+if {$$swapped == 0} {
+  error "no delay cells in shift tap 3"
+}
+puts "$$swapped delay cells of shift tap 3 made BUFx2"
+write_db $$::env(FAULT_DB)
+endef
+export clock_fault_tcl
+
+check-clocks-fault:
+	mkdir -p $(FAULT_DIR)/clocks
+	printf '%s\n' "$$clock_fault_tcl" > $(FAULT_DIR)/clocks/make_fault.tcl
+	FAULT_DB=$(FAULT_DIR)/clocks/6_final.odb $(CHECK_OPENROAD) $(FAULT_DIR)/clocks/make_fault.tcl
+	for spef in 6_route.spef 6_eco.spef; do \
+	  if [ -f $(BUILD_DIR)/$$spef ]; then ln -sf $(abspath $(BUILD_DIR))/$$spef $(FAULT_DIR)/clocks/$$spef; fi; \
+	done
+	BUILD_DIR=$(FAULT_DIR)/clocks $(CHECK_OPENROAD) scripts/check_clocks.tcl; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^shift offset, group 2 to 3 .* FAIL$$" $(FAULT_DIR)/clocks/reports/check_clocks.rpt; then \
+	  echo "check-clocks-fault: the clock check failed on the shortened tap, as it must"; \
+	else \
+	  echo "check-clocks-fault: FAIL, the clock check did not find the shortened tap"; exit 1; \
+	fi
+
+# A copy of the database with every second RVT or LVT logic cell on its SLVT
+# twin, which puts the SLVT share far over its limit.
+define cell_fault_tcl
+read_db $$::env(BUILD_DIR)/6_final.odb
+set db [ord::get_db]
+set eligible 0
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$$inst getMaster]
+  if {[$$master getType] eq "CORE" && ![$$inst isDoNotTouch] &&
+      [regexp {^(.+_ASAP7_75t_)[RL]$$} [$$master getName] -> stem]} {
+    set twin [$$db findMaster $${stem}SL]
+    if {$$twin ne "NULL" && [incr eligible] % 2 == 0} {
+      $$inst swapMaster $$twin
+      incr swapped
+    }
+  }
+}
+puts "$$swapped of $$eligible cells moved to SLVT"
+write_db $$::env(FAULT_DB)
+endef
+export cell_fault_tcl
+
+check-cells-fault:
+	mkdir -p $(FAULT_DIR)/cells
+	printf '%s\n' "$$cell_fault_tcl" > $(FAULT_DIR)/cells/make_fault.tcl
+	FAULT_DB=$(FAULT_DIR)/cells/6_final.odb $(CHECK_OPENROAD) $(FAULT_DIR)/cells/make_fault.tcl
+	BUILD_DIR=$(FAULT_DIR)/cells $(CHECK_OPENROAD) scripts/check_cells.tcl; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^SLVT share of standard cells .* FAIL$$" $(FAULT_DIR)/cells/reports/check_cells.rpt; then \
+	  echo "check-cells-fault: the cell check failed on the SLVT copy, as it must"; \
+	else \
+	  echo "check-cells-fault: FAIL, the cell check did not find the SLVT cells"; exit 1; \
+	fi
+
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
@@ -133,10 +255,11 @@ scan-sim-final: $(BUILD_DIR)/6_final.odb
 # Each step runs even when an earlier one fails, and any failure fails the
 # target.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.odb
 	@status=0; \
 	for step in views scan-sim-final reset-sim check-clocks check-cells ir-final; do \
 	  $(MAKE) $$step || { echo "signoff: make $$step failed"; status=1; }; \
 	done; \
-	signoff run signoff/fre.toml -j $(SIGNOFF_JOBS) --out build/signoff/fre || status=1; \
+	signoff run signoff/fre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fre || status=1; \
 	exit $$status
