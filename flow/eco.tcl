@@ -162,7 +162,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new cell one site from its neighbours leaves their pin access as routed.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -209,7 +212,43 @@ global_route -end_incremental
 step_done "placement and global route"
 
 set drc_report $build_dir/reports/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# access points a new neighbour took. Those nets lose their wires too and
+# the route runs again. The pins are read from this session's log.
+set log_file $build_dir/logs/6_eco.log
+if {[info exists ::env(ECO_LOG)]} {
+  set log_file $::env(ECO_LOG)
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+    error "detailed route: $message"
+  }
+  set handle [open $log_file]
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
+  close $handle
+  global_route -start_incremental
+  set ripped 0
+  foreach {line} $pins {
+    regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin_name
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance $inst_name for $line"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  puts "eco: detailed route attempt $attempt stopped on [llength $pins] pins without access, $ripped nets ripped up"
+  global_route -end_incremental
+}
 write_db $build_dir/6_eco.odb
 step_done "detailed route"
 
