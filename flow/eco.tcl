@@ -226,6 +226,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
     error "detailed route: $message"
   }
+  # give the logger time to write the message out
+  after 2000
   set handle [open $log_file]
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
   close $handle
@@ -240,7 +242,9 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       error "detailed route: no instance $inst_name for $line"
     }
-    set net [[$inst findITerm $pin_name] getNet]
+    set iterm [$inst findITerm $pin_name]
+    $iterm clearPrefAccessPoints
+    set net [$iterm getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr ripped

@@ -2,7 +2,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set run_start [clock seconds]
-read_database $build_dir/6_eco.odb
+set start_db $build_dir/6_eco.odb
+if {[info exists ::env(FINISH_DB)]} {
+  set start_db $::env(FINISH_DB)
+}
+read_database $start_db
 
 # fill
 # Decap cells carry M1 shapes that could break spacing to the routed pins,
