@@ -247,7 +247,9 @@ reset-sim-fault:
 	scripts/reset_sim.sh --fault
 
 # scan simulation on the routed netlist
-scan-sim-final: $(BUILD_DIR)/6_final.odb
+# As for the other checks of the routed database, the database is no
+# prerequisite, and a missing file fails the script.
+scan-sim-final:
 	SCAN_DB=$(BUILD_DIR)/6_final.odb SIM_DIR=build/scan_sim_final scripts/scan_sim.sh
 
 # Full sign-off from the sources: every stage, the hand-off views, the

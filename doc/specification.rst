@@ -47,23 +47,23 @@ Pipeline
 
 A command that meets no contention takes the same stages in every bank.
 
-===== ====== =========== =====================================================
-Cycle Stage  Where       Work
-===== ====== =========== =====================================================
-t     (core) west pins   the core drives ``cmdN_valid`` and ``cmdN_data``
-t+1   IN     west edge   input register, written into the command buffer
-t+2   ARB    west band   buffer head or second entry, bank decode, per-bank
-                         round robin against queue-slot credits, lane register
+===== ====== ============ =====================================================
+Cycle Stage  Where        Work
+===== ====== ============ =====================================================
+t     (core) west pins    the core drives ``cmdN_valid`` and ``cmdN_data``
+t+1   IN     west edge    input register, written into the command buffer
+t+2   ARB    west band    buffer head or second entry, bank decode, per-bank
+                          round robin against queue-slot credits, lane register
 t+3   LANE   west to bank the lane crosses up to about 210 um and is written into
-                         the bank's queue
-t+4   ISSUE  bank        oldest issuable entry selected, SRAM read started, or a
-                         forward scheduled
-t+5   UPDATE bank        read data or forwarded record merged, result registered
-t+6   WRITE  bank        new record written back, verdict enters the east lane
+                          the bank's queue
+t+4   ISSUE  bank         oldest issuable entry selected, SRAM read started, or a
+                          forward scheduled
+t+5   UPDATE bank         read data or forwarded record merged, result registered
+t+6   WRITE  bank         new record written back, verdict enters the east lane
 t+7   VLANE  bank to east the verdict crosses into its bank's east buffer
-t+8   VARB   east band   per-link round robin among bank buffers, output register
-t+9   (core) east pins   ``vrdN_valid`` and ``vrdN_data``
-===== ====== =========== =====================================================
+t+8   VARB   east band    per-link round robin among bank buffers, output register
+t+9   (core) east pins    ``vrdN_valid`` and ``vrdN_data``
+===== ====== ============ =====================================================
 
 The latency is nine cycles for every bank, three under the limit of twelve,
 so closure can add a register on a lane if it needs one. No arbiter makes a
@@ -164,14 +164,14 @@ Clock        Source             Period       Used in
 ``scan_clk`` pin, south         4.0 ns       shift, capture
 ============ ================== ============ ==========================
 
-============ ============= ========= ===========================================
+============ ============= =========== ===========================================
 Mode         ``test_mode`` ``scan_en`` Clocks at the flops
-============ ============= ========= ===========================================
-func         0             0         core_clk and ring_clk
-mbist        0             0         core_clk and ring_clk, BIST owns the SRAMs
-shift        1             1         group g gets scan_clk delayed by g x 1.0 ns
-capture      1             0         every group gets scan_clk, aligned
-============ ============= ========= ===========================================
+============ ============= =========== ===========================================
+func         0             0           core_clk and ring_clk
+mbist        0             0           core_clk and ring_clk, BIST owns the SRAMs
+shift        1             1           group g gets scan_clk delayed by g x 1.0 ns
+capture      1             0           every group gets scan_clk, aligned
+============ ============= =========== ===========================================
 
 The flops are split into four groups of equal count, as four strips from west
 to east. Each group has a clock mux for its core flops, and group 1, which

@@ -12,8 +12,15 @@ Run        Commit  Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC   Area
 place-1    b5ce90b placement    +41.7    0        +13.8      0        n/a   7,695      50,579
 drop-1     b5ce90b power grid   n/a      n/a      n/a        n/a      n/a   n/a        n/a
 ci-1       36573b9 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-route-1    b5ce90b detailed route -15.2  -28.3      -0.0       0        0     n/a        n/a
+route-1    b5ce90b routing      -15.2    -28.3    -0.0       0        0     n/a        n/a
 scan-sim-1 b5ce90b placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-0  b5ce90b sign-off     -14.2    -26.2    -2981      0        254   n/a        n/a
+route-2    49523be routing      -16.4    -17.6    +14.3      0        0     8,474      57,792
+signoff-1  49523be sign-off     -16.4    -17.6    -30.4      0        0     8,474      57,792
 ========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
-Each run's record is ``runs/NAME/record.rst``.
+Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
+worst figures over every mode and corner from ``signoff run``; the hold of
+signoff-0 is the shift-mode miss that the exception list had left open, and
+its DRC count is the M4 markers at the macro edges. ``runs/signoff.csv`` is
+written by ``signoff run --record`` from signoff-1.
