@@ -9,29 +9,29 @@ fields are unsigned.
 Ports
 -----
 
-=========================== ===== ===== =========== ==================================================
-Port                        Dir   Width Clock       Function
-=========================== ===== ===== =========== ==================================================
-``core_clk``                in    1                 core clock, 1.0 GHz
-``core_rst_n``              in    1     async       core domain reset, active low
-``cmd0_valid`` .. ``cmd3_valid`` in 1   core_clk    a command is on ``cmdN_data`` this cycle
-``cmd0_data`` .. ``cmd3_data``   in 56  core_clk    command word
-``cmd0_credit`` .. ``cmd3_credit`` out 1 core_clk   one-cycle pulse, returns one command credit
-``vrd0_valid`` .. ``vrd3_valid`` out 1  core_clk    a verdict is on ``vrdN_data`` this cycle
-``vrd0_data`` .. ``vrd3_data``   out 40 core_clk    verdict word
-``vrd0_credit`` .. ``vrd3_credit`` in 1 core_clk    one-cycle pulse, returns one verdict credit
-``ring_clk``                in    1                 ring clock, 100 MHz, asynchronous to ``core_clk``
-``ring_rst_n``              in    1     async       ring domain reset, active low
-``ring_in_valid``           in    1     ring_clk    a packet is on ``ring_in_data``
-``ring_in_data``            in    48    ring_clk    ring packet from the previous node
-``ring_out_valid``          out   1     ring_clk    a packet is on ``ring_out_data``
-``ring_out_data``           out   48    ring_clk    ring packet to the next node
-``scan_clk``                in    1                 shift and capture clock, 250 MHz
-``test_mode``               in    1     static      0 in the functional modes, 1 in shift and capture
-``scan_en``                 in    1     scan_clk    1 in shift, 0 in capture
-``scan_in``                 in    16    scan_clk    chain inputs
-``scan_out``                out   16    scan_clk    chain outputs, held low while ``test_mode`` is 0
-=========================== ===== ===== =========== ==================================================
+================================== === ===== ======== =================================================
+Port                               Dir Width Clock    Function
+================================== === ===== ======== =================================================
+``core_clk``                       in  1              core clock, 1.0 GHz
+``core_rst_n``                     in  1     async    core domain reset, active low
+``cmd0_valid`` .. ``cmd3_valid``   in  1     core_clk a command is on ``cmdN_data`` this cycle
+``cmd0_data`` .. ``cmd3_data``     in  56    core_clk command word
+``cmd0_credit`` .. ``cmd3_credit`` out 1     core_clk one-cycle pulse, returns one command credit
+``vrd0_valid`` .. ``vrd3_valid``   out 1     core_clk a verdict is on ``vrdN_data`` this cycle
+``vrd0_data`` .. ``vrd3_data``     out 40    core_clk verdict word
+``vrd0_credit`` .. ``vrd3_credit`` in  1     core_clk one-cycle pulse, returns one verdict credit
+``ring_clk``                       in  1              ring clock, 100 MHz, asynchronous to ``core_clk``
+``ring_rst_n``                     in  1     async    ring domain reset, active low
+``ring_in_valid``                  in  1     ring_clk a packet is on ``ring_in_data``
+``ring_in_data``                   in  48    ring_clk ring packet from the previous node
+``ring_out_valid``                 out 1     ring_clk a packet is on ``ring_out_data``
+``ring_out_data``                  out 48    ring_clk ring packet to the next node
+``scan_clk``                       in  1              shift and capture clock, 250 MHz
+``test_mode``                      in  1     static   0 in the functional modes, 1 in shift and capture
+``scan_en``                        in  1     scan_clk 1 in shift, 0 in capture
+``scan_in``                        in  16    scan_clk chain inputs
+``scan_out``                       out 16    scan_clk chain outputs, held low while ``test_mode`` is 0
+================================== === ===== ======== =================================================
 
 Command link ``N`` (``cmdN_*``) and verdict link ``N`` (``vrdN_*``) belong to
 the same core. A verdict always returns on the verdict link with the number of
@@ -250,19 +250,19 @@ Registers
 
 Registers are 32 bits wide. Reads of unused bits return 0.
 
-======= ============ ====== ===================================================
-Address Name         Access Contents
-======= ============ ====== ===================================================
-0       ``ID``       R      0x46524531
-1       ``CONTROL``  W      bit 0: write 1 to start a BIST run; reads return 0
-2       ``STATUS``   R      bit 0 clearing, bit 1 BIST running, bit 2 a BIST run
-                            has finished since core reset, bit 3 every macro
-                            passed the last run, bits 15:8 macro ``n`` failed the
-                            last run
-3       ``FAIL``     R      bits 7:0 row, bits 10:8 bank of the first failing
-                            read of the last run; bit 31 valid
-8..15   ``SIGN0`` .. ``SIGN7`` R signature of macro ``n`` from the last run
-======= ============ ====== ===================================================
+======= ========================= ====== ===================================================
+Address Name                      Access Contents
+======= ========================= ====== ===================================================
+0       ``ID``                    R      0x46524531
+1       ``CONTROL``               W      bit 0: write 1 to start a BIST run; reads return 0
+2       ``STATUS``                R      bit 0 clearing, bit 1 BIST running, bit 2 a BIST run
+                                         has finished since core reset, bit 3 every macro
+                                         passed the last run, bits 15:8 macro ``n`` failed the
+                                         last run
+3       ``FAIL``                  R      bits 7:0 row, bits 10:8 bank of the first failing
+                                         read of the last run; bit 31 valid
+8..15   ``SIGN0`` .. ``SIGN7``    R      signature of macro ``n`` from the last run
+======= ========================= ====== ===================================================
 
 A read or write of any other address, and a write to a register other than
 ``CONTROL``, is answered with status 3 and changes nothing. A write to

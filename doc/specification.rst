@@ -281,16 +281,16 @@ flop-to-flop stage leaves about 830 ps for logic and wire.
 
 UPDATE is the tightest stage, from the macro's clock to the UPDATE registers.
 
-========================================================= ============
-Part                                                      Budget at SS
-========================================================= ============
+============================================================= ============
+Part                                                          Budget at SS
+============================================================= ============
 SRAM clock to output (218 ps typical, 10% for a typical view) 240 ps
-forward mux and pin wiring                                60 ps
-``fre_record_update``                                     540 ps
-setup, uncertainty and OCV                                100 ps
-skew and wire growth                                      60 ps
-total                                                     1,000 ps
-========================================================= ============
+forward mux and pin wiring                                    60 ps
+``fre_record_update``                                         540 ps
+setup, uncertainty and OCV                                    100 ps
+skew and wire growth                                          60 ps
+total                                                         1,000 ps
+============================================================= ============
 
 Everything that depends only on the command (the empty-fragment test, the
 last flag) is computed in ISSUE, so UPDATE starts from registered fields. The

@@ -1,5 +1,5 @@
 ci-1: sign-off of the sources, bench, coverage and mutants
-=========================================================
+==========================================================
 
 ``signoff run signoff/fre.toml --only lock,design,bench,coverage,mutants``
 at commit 36573b9 with eight cores, the first half of what CI runs (the rest,

@@ -14,13 +14,13 @@ last edge) and two ``scan_clk`` pulses skipped at each change. A pure shift
 checks each chain's length and polarity against the chain file, and the
 captured state must equal a second capture from the same load.
 
-========= ======================== ========= ====================================
-Case      ``scan_en`` change       Result    What it shows
-========= ======================== ========= ====================================
-window    7 ns and 5.5 ns, 2 skipped PASS    16 chains, 600 or 601 flops, 0 mismatches
-early     2.5 ns, 2 skipped        FAIL      groups 1 and 2 one bit off, group 3 lost its last edge (expected)
-one_skip  7 ns, 1 skipped          PASS      not shown by this model (no scan-enable delay)
-========= ======================== ========= ====================================
+======== ========================== ====== =================================================================
+Case     ``scan_en`` change         Result What it shows
+======== ========================== ====== =================================================================
+window   7 ns and 5.5 ns, 2 skipped PASS   16 chains, 600 or 601 flops, 0 mismatches
+early    2.5 ns, 2 skipped          FAIL   groups 1 and 2 one bit off, group 3 lost its last edge (expected)
+one_skip 7 ns, 1 skipped            PASS   not shown by this model (no scan-enable delay)
+======== ========================== ====== =================================================================
 
 From the run::
 
