@@ -73,6 +73,7 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 2
 
 views:
 	VIEWS_DIR=$(VIEWS_DIR) $(CHECK_OPENROAD) flow/views.tcl
+	cp $(BUILD_DIR)/scan_chains.txt $(VIEWS_DIR)/fre_scan_chains.txt
 
 # A copy of the views whose fast model comes from a session with the slow
 # corner loaded as well. Its clock to output is then the slow one, and the

@@ -81,6 +81,14 @@ ECO was stopped and sign-off started on the routed database as it was. The
 retry now waits for the log and clears the pins' preferred access points as
 well, which has not been tried. A fix that avoids the full reroute is open.
 
+To look for the cause, the ECO was run again in a scratch folder up to the
+incremental global route and its database written before detailed routing.
+There the flop's ``SE`` pin is still on its old net (``net565``, driven by
+``load_slew565``, 29 pins) with its wire and one access point, and no new
+cell sits in its row within 1.5 um; its left neighbour is a hold buffer of
+the clock stage. So the pin was neither touched nor crowded by the ECO, and
+why the router finds no access point for it is not known yet.
+
 Finish
 ------
 

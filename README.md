@@ -61,7 +61,8 @@ Closed: the specification, the full-size RTL (frozen), the models and the
 testbench; synthesis, floorplan, grid, scan, placement, clock trees and
 routing of the full design; the GDS and the hand-off views (`make views`:
 LEF abstract, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF,
-each corner in a session of its own); and the project's own checks, each
+each corner in a session of its own, and the scan chain and group file);
+and the project's own checks, each
 seen to fail on a bad input (`make reset-sim-fault`, `check-clocks-fault`,
 `check-cells-fault`, `views-fault`, `ir-final-fault`, and the 2.5 ns switch
 in the scan simulation).
@@ -116,7 +117,7 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make cts`, `make route` | clock trees with repair, then global, antenna and detailed routing |
 | `make eco`, `make finish` | repair on the routed database, then fill, netlist, DEF and GDS (the ECO does not complete yet) |
 | `make signoff` | every stage, the views, the project's checks and `signoff run` in every mode and corner |
-| `make views` | LEF abstract, netlist, SPEF, SDC by mode, Liberty per corner into `build/fre/views/` |
+| `make views` | LEF abstract, netlist, SPEF, SDC by mode, Liberty per corner and the scan chain and group file into `build/fre/views/` |
 | `make check-clocks`, `make check-cells` | skew and shift offsets at SS; SLVT share, hold buffers, utilization and aspect |
 | `make ir-final`, `make drop` | static drop on the routed database in both modes, and on the grid before placement |
 | `make scan-sim`, `make scan-sim-final` | shift and capture through every chain on the placed or routed netlist |
