@@ -23,4 +23,5 @@ Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
 worst figures over every mode and corner from ``signoff run``; the hold of
 signoff-0 is the shift-mode miss that the exception list had left open, and
 its DRC count is the M4 markers at the macro edges. ``runs/signoff.csv`` is
-written by ``signoff run --record`` from signoff-1.
+written by ``signoff run --record`` from signoff-1; signoff-1b, the same
+command with ``signoff/pending`` in place, ends in SIGNOFF OPEN.

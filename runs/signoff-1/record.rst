@@ -7,7 +7,7 @@ modes at SS, TT and FF, 31 minutes. The same day the project's own checks
 ran on the same database (``make views check-clocks check-cells ir-final
 reset-sim scan-sim-final``). The run wrote ``runs/signoff.csv``. Its verdict
 was SIGNOFF FAIL on three checks; with their items in ``signoff/pending``
-the same run gives SIGNOFF OPEN (run ``signoff-1b``, below).
+the same command gives SIGNOFF OPEN (run ``signoff-1b``, below).
 
 Sign-off checks
 ---------------
@@ -120,6 +120,15 @@ band beside the verdict FIFOs, between the bump pads. The maps are
 signoff-1b
 ----------
 
-The same command without ``--record``, with ``signoff/pending`` in place,
-on the same database: see the last section of this record once it is
-filled in.
+The same command without ``--record``, with ``signoff/pending`` in place, on
+the same database, 36 minutes::
+
+   OPEN  electrical   21 of 25 items passed
+   OPEN  slack        63 of 72 items passed
+   OPEN  clocks       34 of 38 items passed
+   PASS  record       39 of 39 items passed
+   SIGNOFF OPEN fre (not signed off): 27 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed again, and the figures agree with
+``runs/signoff.csv``.

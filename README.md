@@ -14,8 +14,9 @@ corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
 The layout above is run `route-2`, the first full pass from the RTL to a GDS.
 `signoff run` in every mode at SS, TT and FF on that database (run
-`signoff-1`) ends in SIGNOFF OPEN: every check that fails is listed in
-`signoff/pending` with its figure. The block is not signed off.
+`signoff-1`) passes 27 checks and ends in SIGNOFF OPEN on slack, clocks and
+electrical, whose failing items are listed in `signoff/pending` with their
+figures. The block is not signed off.
 
 ## RTL freeze
 
