@@ -80,7 +80,8 @@ Open, all in `signoff/pending` with their figures:
   and so do not complete yet.
 - Hold in shift from `ring_rst_n` into a reset synchronizer's first stage
   (-30 ps), a D pin that `scan_en` deselects; the shift constraints need a
-  hold exception from the reset ports for it.
+  hold exception from the reset ports for it. At FF nine more shift-mode
+  endpoints miss hold by up to 7.7 ps and are left to the ECO stage.
 - Our own drop model gives 3.33% VDD and 3.08% VSS at 1.25 times the
   functional peak, over the 3% target, while sign-off's ir at its workload
   power gives 2.25%. The model spreads logic power by a flat activity.
