@@ -55,8 +55,9 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/route.tcl
 
 # repair with extracted parasitics and an incremental route
 eco: $(BUILD_DIR)/6_eco.odb
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco.log flow/eco.tcl
+	scripts/eco_route.sh
 
 finish: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb flow/finish.tcl scripts/def2gds.py

@@ -221,11 +221,38 @@ are enough.
 Floorplan
 ---------
 
-The die is a rectangle 1.4 times as wide as it is tall. With about
-8,500 um2 of standard cells after repair (51,000 cells) and 11,236 um2 of
-macros (eight of 16.72 by 84 um) at 53% utilization, the core is about
-37,200 um2, which gives about 228 by 163 um. The outline is fixed at RTL
-freeze from the measured cell area.
+The die is a rectangle 1.4 times as wide as it is tall, and its size was
+fixed once at RTL freeze from the area that the first full pass measured on
+its routed block (run signoff-1):
+
+=============================================== ==============
+Part                                            Area (um2)
+=============================================== ==============
+standard cells, with clock trees and repair     8,474.0
+taps                                            165.6
+macros (eight of 16.72 by 84 um)                11,235.8
+total                                           19,875.4
+=============================================== ==============
+
+At 53% the core needs 37,501 um2. The core sits 1.08 um (four rows) inside
+the die on every side, and its edges fall on whole rows (0.27 um) and sites
+(0.054 um). The nearest grid point at an aspect of 1.4 gives:
+
+=============================================== ==================================
+Figure                                          Value
+=============================================== ==================================
+core                                            229.608 x 163.350 um (4,252 sites, 605 rows)
+die                                             231.768 x 165.510 um, 38,359.9 um2
+aspect, wide to tall                            1.4003
+utilization of the routed block at freeze area  53.0%
+=============================================== ==================================
+
+The floorplan uses these numbers as they stand and does not derive the
+outline from the netlist, so repairs change the utilization and not the
+outline. The placed block, before the clock trees and hold buffers
+(686 um2 in the first full pass, 1.8 points), reads about 51.2%. The project's
+checks hold the routed block to 53% within one point and the placed block to
+51.2% within one point.
 
 The eight macros stand upright in one row across the middle, in bank order
 from west to east. All their pins lie on the left edge on M4, so pairs face

@@ -35,14 +35,20 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 puts "checking $odb"
 
-# die and utilization
+# outline and utilization
+# The outline is the one fixed at RTL freeze. The routed block is held to 53%
+# within one point, and a placed one, before the clock trees and hold
+# buffers, to 51.2% within one point.
+report [expr {abs($die_width - 231.768) < 0.001 && abs($die_height - 165.510) < 0.001}] \
+  [format "die %.3f x %.3f um (231.768 x 165.510)" $die_width $die_height]
 set aspect [expr {$die_width / $die_height}]
-report [expr {abs($aspect - 1.4) <= 0.014}] \
-  [format "die %.3f x %.3f um, aspect %.4f (1.4 within 1%%)" $die_width $die_height $aspect]
+report [expr {abs($aspect - 1.4) <= 0.01}] [format "aspect %.4f (1.39 to 1.41)" $aspect]
+set core_ok [expr {[$core xMin] - [$die xMin] == [$die yMax] - [$core yMax]
+  && abs([$core dx] / double($dbu) - 229.608) < 0.001 && abs([$core dy] / double($dbu) - 163.350) < 0.001}]
+report $core_ok [format "core %.3f x %.3f um (229.608 x 163.350), %.3f um inside the die" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+  [expr {([$core xMin] - [$die xMin]) / double($dbu)}]]
 
-# Utilization counts cells, taps and macros over the core. The floorplan sized
-# the core for the netlist's cells plus 12%, so a floorplan reads about two
-# points low and a placed database with scan and repair about on target.
 set cell_area 0.0
 set placed 0
 set unplaced 0
@@ -60,9 +66,18 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-report [expr {abs($utilization - 53.0) <= 3.0}] \
-  [format "utilization %.1f%% (53%% within 3 points)" $utilization]
 set is_placed [expr {$unplaced == 0}]
+set has_tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set has_tree 1
+    break
+  }
+}
+set target [expr {$has_tree ? 53.0 : 51.2}]
+report [expr {abs($utilization - $target) <= 1.0}] \
+  [format "utilization %.1f%% (%.1f%% within 1 point, %s)" $utilization $target \
+    [expr {$has_tree ? "with clock trees" : "before clock trees"}]]
 puts [format "      %d cells placed, %d not placed: %s" $placed $unplaced \
   [expr {$is_placed ? "placed database" : "floorplan"}]]
 

@@ -78,9 +78,12 @@ foreach inst $macros {
 step_done "setup"
 
 # clock trees
+# Route-2's leaf nets over the BIST flops of a bank reached 75 um across and
+# 74.6 ps of clock slew at TT against 60. Leaves of at most 12 sinks within
+# 30 um keep each leaf wire short.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30
 repair_clock_nets
 detailed_placement
 step_done "clock tree synthesis"
@@ -370,6 +373,38 @@ puts [format "leaf trim: %d buffers, mean %.1f ps, skew %.1f ps at SS" $trim_buf
 incr balance_buffers $trim_buffers
 step_done "leaf trim"
 
+# leaf slew
+# A leaf whose clock pins still see more than 50 ps at SS here (about 60 at
+# TT once routed, by route-2's figures) gives its slow loads a buffer of
+# their own at their centre.
+set slow_leaves {}
+foreach iterm [concat $core_flops [group_flops [dict get $group_muxes ring]]] {
+  if {[get_property [sta_pin $iterm] slew_max] > 50.0} {
+    dict lappend slow_leaves [[$iterm getNet] getName] $iterm
+  }
+}
+set slew_buffers 0
+dict for {net_name loads} $slow_leaves {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lappend pins [sta_pin $iterm]
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+  incr slew_buffers
+}
+estimate_parasitics -placement
+puts "leaf slew: $slew_buffers buffers for [llength [concat {*}[dict values $slow_leaves]]] pins over 50 ps at SS"
+incr balance_buffers $slew_buffers
+step_done "leaf slew"
+
 # Repair keeps its hands off the clock muxes, the clock gates and the delay
 # line. The tree cells are locked once legal, so that the repair buffers
 # placed later cannot push them around and undo the balance.
@@ -400,6 +435,15 @@ set test_offsets {}
 foreach group {1 ring} {
   lappend test_offsets [mean [arrivals [group_flops [dict get $group_muxes $group]] scan_clk ss]]
 }
+
+# derates as at sign-off
+# The macro has only a typical view, so it gets twice the cell derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 proc corner_slack {corner min_max} {
   set scene [sta::find_scene $corner]

@@ -211,84 +211,23 @@ puts "eco: $added cells added, $changed resized or moved, $removed removed, $rer
 global_route -end_incremental
 step_done "placement and global route"
 
-set drc_report $build_dir/reports/6_eco_drc.rpt
-# The router can stop with DRT-1231 on a pin of an untouched net whose
-# access points a new neighbour took. Those nets lose their wires too and
-# the route runs again. The pins are read from this session's log.
-set log_file $build_dir/logs/6_eco.log
-if {[info exists ::env(ECO_LOG)]} {
-  set log_file $::env(ECO_LOG)
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-    error "detailed route: $message"
-  }
-  # give the logger time to write the message out
-  after 2000
-  set handle [open $log_file]
-  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
-  close $handle
-  global_route -start_incremental
-  set ripped 0
-  foreach {line} $pins {
-    regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin_name
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $inst_name]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed route: no instance $inst_name for $line"
-    }
-    set iterm [$inst findITerm $pin_name]
-    $iterm clearPrefAccessPoints
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  puts "eco: detailed route attempt $attempt stopped on [llength $pins] pins without access, $ripped nets ripped up"
-  global_route -end_incremental
-}
-write_db $build_dir/6_eco.odb
-step_done "detailed route"
+write_db $build_dir/6_eco_placed.odb
+step_done "write database"
 
-if {![file exists $drc_report]} {
-  error "detailed route wrote no report to $drc_report"
-}
-set handle [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco detailed route: $violations violations left, report in $drc_report"
-
-# timing with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_eco.spef
-}
-set summary_after [slack_summary]
-step_done "extraction and timing"
-
-set report [open $build_dir/reports/6_eco.rpt w]
-puts $report "ECO on the routed database, extracted parasitics, 5% derates"
+# The detailed route runs in a session of its own (flow/eco_route.tcl),
+# because a second detailed_route in one session routes every net again.
+set report [open $build_dir/reports/6_eco_repair.rpt w]
+puts $report "ECO repair on the routed database, extracted parasitics, 5% derates"
 puts $report ""
 puts $report "before"
 puts $report $summary_before
 puts $report ""
-puts $report "after"
-puts $report $summary_after
-puts $report ""
-puts $report "$added cells added, $changed resized or moved, $removed removed, $rerouted nets rerouted"
-puts $report "router violations left $violations"
+puts $report "$added cells added, $changed resized or moved, $removed removed, $rerouted nets to route again"
+puts $report "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
 puts $report ""
 foreach entry $step_times {
   puts $report [format "%-28s %6d s" {*}$entry]
 }
 puts $report [format "%-28s %6d s" total [expr {[clock seconds] - $run_start}]]
 close $report
-puts [read [open $build_dir/reports/6_eco.rpt]]
+puts [read [open $build_dir/reports/6_eco_repair.rpt]]

@@ -32,31 +32,21 @@ foreach inst [$block getInsts] {
 }
 
 # die size
-# The core holds the cells at 53% together with the macros. The netlist's
-# cell area is raised by 12% first for the scan flops, repair buffers and
-# clock trees that later stages add.
-set utilization 0.53
-set aspect 1.4
-set allowance 1.12
+# The outline was fixed at RTL freeze for 53% at the measured routed area,
+# so it stays put whatever the netlist or the repairs add.
 set margin [expr {4 * $row_height}]
-set core_area [expr {($cell_area * $allowance + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set row_count [expr {round(($height - 2.0 * $margin) / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set site_count [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
+set site_count 4252
+set row_count 605
 set core_width [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 
-puts [format "cell area %.1f um2, x %.2f allowance = %.1f um2" $cell_area $allowance [expr {$cell_area * $allowance}]]
-puts [format "macro area %.1f um2 in %d macros" $macro_area [llength $macros]]
 puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um, aspect %.4f" \
   $core_width $core_height $row_count $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "planned utilization %.1f%%, netlist utilization %.1f%%" \
-  [expr {100.0 * ($cell_area * $allowance + $macro_area) / ($core_width * $core_height)}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "netlist utilization %.1f%% (%.1f um2 cells, %.1f um2 in %d macros)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $cell_area $macro_area [llength $macros]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -164,10 +164,17 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 step_done "repair_design"
 
-# setup repair at SS
+# setup repair at SS, with the sign-off derates
+# The macro has only a typical view, so it gets twice the cell derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 repair_timing -setup -max_utilization 70
 step_done "repair_timing"
 

@@ -47,7 +47,13 @@ if {$clock_buffers > 0} {
 # parasitics
 # A routed database comes with its SPEF in TIMING_SPEF.
 if {[info exists ::env(TIMING_SPEF)]} {
-  read_spef $::env(TIMING_SPEF)
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(TIMING_SPEF)
+    }
+  } else {
+    read_spef $::env(TIMING_SPEF)
+  }
   set parasitics_note "SPEF $::env(TIMING_SPEF)"
 } else {
   set routed 0

@@ -10,9 +10,7 @@ set odb_file $build_dir/6_final.odb
 set slvt_limit 25.0
 set hold_limit 8.0
 set utilization_target 53.0
-set utilization_band 3.0
-set aspect_target 1.4
-set aspect_band 0.01
+set utilization_band 1.0
 
 proc fail {message} {
   puts "check_cells: FAIL ($message)"
@@ -111,8 +109,10 @@ if {[catch {
     [expr {$hold_share < $hold_limit}]
   row "utilization of the core" [format "%.1f%%" $utilization] "$utilization_target +- $utilization_band" \
     [expr {abs($utilization - $utilization_target) <= $utilization_band}]
-  row "die aspect, wide to tall" [format "%.4f" $aspect] "$aspect_target +- 1%" \
-    [expr {abs($aspect - $aspect_target) <= $aspect_band * $aspect_target}]
+  row "die aspect, wide to tall" [format "%.4f" $aspect] "1.39 to 1.41" \
+    [expr {$aspect >= 1.39 && $aspect <= 1.41}]
+  row "die outline" [format "%.3f x %.3f" $die_width $die_height] "231.768 x 165.510" \
+    [expr {abs($die_width - 231.768) < 0.001 && abs($die_height - 165.510) < 0.001}]
 
   set verdict [expr {$failures ? "FAIL" : "PASS"}]
   file mkdir $report_dir

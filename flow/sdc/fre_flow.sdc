@@ -28,3 +28,9 @@ set_input_delay {*}$scan_outside -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$scan_outside -max 1600 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# In capture and shift the reset pins come from the tester on scan_clk, and a
+# synchronizer's first stage samples them on its D pin. Their hold is
+# repaired here, with delay on the reset inputs. Setup from the pins stays
+# under the one-period bound above.
+set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports {core_rst_n ring_rst_n}]
+

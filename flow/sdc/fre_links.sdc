@@ -29,8 +29,9 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # synchronizers. One core period keeps each wire from a pin short, so that
 # a reset edge reaches every synchronizer within one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# An asynchronous pin has no hold relation to the flops that sample it.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# An asynchronous pin has no hold relation to the functional clocks. In test
+# mode the tester drives the pins on scan_clk, and that hold stays timed.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to [get_clocks {core_clk ring_clk}]
 
 # ring to core crossings
 # The domains meet only in the register handshake. Request and acknowledge
