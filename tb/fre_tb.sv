@@ -2013,6 +2013,7 @@ module fre_tb;
     figure("ring_reset_tries", most_tries);
 
     test_mode_still();
+    test_mode_pause();
 
     // both resets together
     for (int step = 0; step < 6; step++) begin
@@ -2102,6 +2103,58 @@ module fre_tb;
     core_clock_hold = 1'b0;
     ring_clock_hold = 1'b0;
     bench_paused = 1'b0;
+  endtask
+
+  // The same holds in mid-traffic. Both clocks stop low while commands and
+  // verdicts are in flight, test mode is entered and left with scan_clk
+  // still low, and the traffic must then go on as after a plain clock stop.
+  // Every other pause uses the shift setting, where the group clocks come
+  // from the delay line taps.
+  task automatic test_mode_pause();
+    logic [LINKS-1:0] credit_before;
+    logic [LINKS-1:0] valid_before;
+    logic [39:0]      data_before [LINKS];
+    logic             ring_valid_before;
+    logic [47:0]      ring_data_before;
+    int               busy_pauses;
+
+    prompt_returns();
+    context_mode = MODE_UNIFORM;
+    traffic(100);
+    cycles(100);
+    busy_pauses = 0;
+    for (int step = 0; step < 6; step++) begin
+      cycles(20 + below(40));
+      #(fraction() * core_period * 1ns);
+      core_clock_hold = 1'b1;
+      ring_clock_hold = 1'b1;
+      #(2.0 * ring_period * 1ns);
+      credit_before = cmd_credit;
+      valid_before = vrd_valid;
+      data_before = vrd_data;
+      ring_valid_before = ring_out_valid;
+      ring_data_before = ring_out_data;
+      if (vrd_valid != '0 || cmd_credit != '0)
+        busy_pauses = busy_pauses + 1;
+
+      test_mode = 1'b1;
+      scan_en = step % 2 == 0;
+      #((2.0 + 6.0 * fraction()) * 1ns);
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      #(1ns);
+      if (cmd_credit !== credit_before || vrd_valid !== valid_before || vrd_data != data_before
+          || ring_out_valid !== ring_valid_before || ring_out_data !== ring_data_before)
+        fail($sformatf("outputs changed in a test-mode pause with scan_en %0d and scan_clk stopped",
+                       step % 2 == 0));
+
+      core_clock_hold = 1'b0;
+      ring_clock_hold = 1'b0;
+    end
+    if (busy_pauses == 0)
+      fail("no test-mode pause caught a credit or verdict on the links");
+    traffic(0);
+    wait_quiet(3000);
   endtask
 
   task automatic test_ring();

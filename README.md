@@ -86,10 +86,17 @@ Open, all in `signoff/pending` with their figures:
   functional peak, over the 3% target, while sign-off's ir at its workload
   power gives 2.25%. The model spreads logic power by a flat activity.
 
-Known weaknesses: two mutants survive in the bench (a stuck cell of the shift
-delay line, which only the scan simulation exercises, and bank 0's idle flag
-held high at the BIST controller). The scan simulation's one-skipped-pulse
-variant passes because its model has no scan-enable wire delay, so it does
+Known weaknesses: bank 0's idle flag held high at the BIST controller
+survives in the bench. The drain also waits for every queue slot to come
+home, which happens only after the bank's last command has written its
+record, so the stuck flag just starts the march two core cycles early while
+that verdict is still on its way to the east buffer. The documents give no
+exact drain time, so no check at the ports can tell the two apart. A shift
+delay tap stuck high is caught by the test-mode pause of the reset test,
+because its group is then clocked when `scan_en` rises, but a tap stuck low
+or a wrong delay is seen only by the scan simulation. The scan simulation's
+one-skipped-pulse variant passes because its model has no scan-enable wire
+delay, so it does
 not show the tester-window case that two skipped pulses fix. In shift and
 capture the timer drops the rising CLK to GCLK arc of every ICG whose SE is
 held at 1, so our own clock check holds the clock-mux selects at their pins
