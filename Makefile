@@ -254,6 +254,44 @@ reset-sim-fault:
 scan-sim-final:
 	SCAN_DB=$(BUILD_DIR)/6_final.odb SIM_DIR=build/scan_sim_final scripts/scan_sim.sh
 
+# four-state reset simulation on the routed netlist, and its fault runs
+# As for scan-sim-final, the netlist is no prerequisite, and a missing file
+# fails the script.
+.PHONY: reset-sim-final reset-sim-final-fault
+RESET_FINAL_DIR ?= build/reset_sim_final
+reset-sim-final:
+	FINAL_NETLIST=$(BUILD_DIR)/6_final.v SIM_DIR=$(RESET_FINAL_DIR) scripts/reset_sim.sh --final
+
+reset-sim-final-fault:
+	FINAL_NETLIST=$(BUILD_DIR)/6_final.v SIM_DIR=$(RESET_FINAL_DIR) scripts/reset_sim.sh --final-fault
+
+# hold repair buffers by endpoint class, routed database against the placed one
+# As for the other checks of the routed database, the databases are no
+# prerequisites, and a missing file fails the script.
+.PHONY: hold-classes hold-classes-fault
+HOLD_REPORT ?= $(BUILD_DIR)/reports/hold_classes.rpt
+hold-classes:
+	REPORT=$(HOLD_REPORT) $(CHECK_OPENROAD) scripts/hold_classes.tcl
+
+# The script must fail without the placed database, and when the routed
+# database is compared with itself, so that no hold buffer is new.
+hold-classes-fault:
+	mkdir -p $(FAULT_DIR)/hold
+	PLACE_DB=$(FAULT_DIR)/hold/missing.odb REPORT=$(FAULT_DIR)/hold/missing.rpt \
+	  $(CHECK_OPENROAD) scripts/hold_classes.tcl > $(FAULT_DIR)/hold/missing.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^hold_classes: FAIL (.*/missing.odb is missing)$$" $(FAULT_DIR)/hold/missing.log; then \
+	  echo "hold-classes-fault: the script failed without the placed database, as it must"; \
+	else \
+	  echo "hold-classes-fault: FAIL, the script ran without the placed database"; exit 1; \
+	fi
+	PLACE_DB=$(BUILD_DIR)/6_final.odb REPORT=$(FAULT_DIR)/hold/none.rpt \
+	  $(CHECK_OPENROAD) scripts/hold_classes.tcl > $(FAULT_DIR)/hold/none.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^hold_classes: FAIL (no hold buffers" $(FAULT_DIR)/hold/none.log; then \
+	  echo "hold-classes-fault: the script failed with no new hold buffers, as it must"; \
+	else \
+	  echo "hold-classes-fault: FAIL, the script did not stop on a database without new hold buffers"; exit 1; \
+	fi
+
 # Full sign-off from the sources: every stage, the hand-off views, the
 # project's own checks and the sign-off command in every mode and corner.
 # Each step runs even when an earlier one fails, and any failure fails the

@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# Four-state reset simulation of the fre RTL in Icarus
+# Four-state reset simulation of the fre RTL or routed netlist in Icarus
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+BUILD_DIR=${BUILD_DIR:-build/fre}
 SIM_DIR=${SIM_DIR:-build/reset_sim}
-SIM_TIMEOUT=${SIM_TIMEOUT:-120}
+SIM_TIMEOUT=${SIM_TIMEOUT:-}
 RTL_LIST=${RTL_LIST:-flow/rtl_files.txt}
 FAULT_LIST=${FAULT_LIST:-tests/reset/faults.txt}
+FINAL_NETLIST=${FINAL_NETLIST:-$BUILD_DIR/6_final.v}
+FINAL_FAULT_LIST=${FINAL_FAULT_LIST:-tests/reset/final_faults.txt}
 export TMPDIR=/tmp
 
 fail() {
@@ -19,23 +22,53 @@ mode=rtl
 case "${1:-}" in
   "") ;;
   --fault) mode=fault ;;
-  *) fail "unknown option $1 (use --fault or nothing)" ;;
+  --final) mode=final ;;
+  --final-fault) mode=final-fault ;;
+  *) fail "unknown option $1 (use --fault, --final, --final-fault or nothing)" ;;
 esac
+design=rtl
+case "$mode" in
+  final*) design=netlist ;;
+esac
+# A netlist run takes about 20 s alone and a fault run up to a minute.
+if [ -z "$SIM_TIMEOUT" ]; then
+  SIM_TIMEOUT=120
+  [ "$design" = rtl ] || SIM_TIMEOUT=600
+fi
 
 for tool in iverilog vvp awk sed timeout; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 iverilog_version=$(iverilog -V 2>&1 | awk '/^Icarus Verilog version/ {print $4; exit}')
 [ "${iverilog_version%%.*}" -ge 13 ] 2> /dev/null || fail "Icarus Verilog 13 or later needed, found '$iverilog_version'"
-bench_files=(tests/reset/reset_cells.v tests/reset/reset_fakeram.sv tests/reset/reset_tb.sv)
-for file in "$RTL_LIST" "$FAULT_LIST" "${bench_files[@]}"; do
+
+# The netlist runs on the kit's RVT models, with the flop wrappers. The
+# kit ships no LVT or SLVT models, and the function of a cell does not
+# depend on its threshold, so every cell is mapped to its RVT twin.
+if [ "$design" = rtl ]; then
+  models=(tests/reset/reset_cells.v tests/reset/reset_fakeram.sv)
+  for file in "$RTL_LIST" "$FAULT_LIST"; do
+    [ -f "$file" ] || fail "no $file"
+  done
+else
+  [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+  cell_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
+  models=("$cell_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_220101.v
+          tests/reset/reset_flops.v tests/reset/reset_fakeram.sv)
+  for file in "$FINAL_NETLIST" "$FINAL_FAULT_LIST"; do
+    [ -f "$file" ] || fail "no $file"
+  done
+fi
+for file in "${models[@]}" tests/reset/reset_tb.sv; do
   [ -f "$file" ] || fail "no $file"
 done
-mapfile -t rtl_files < <(grep -v '^[[:space:]]*$' "$RTL_LIST")
-[ "${#rtl_files[@]}" -gt 0 ] || fail "$RTL_LIST lists no files"
-for file in "${rtl_files[@]}"; do
-  [ -f "$file" ] || fail "no $file, listed in $RTL_LIST"
-done
+if [ "$design" = rtl ]; then
+  mapfile -t rtl_files < <(grep -v '^[[:space:]]*$' "$RTL_LIST")
+  [ "${#rtl_files[@]}" -gt 0 ] || fail "$RTL_LIST lists no files"
+  for file in "${rtl_files[@]}"; do
+    [ -f "$file" ] || fail "no $file, listed in $RTL_LIST"
+  done
+fi
 mkdir -p "$SIM_DIR"
 started=$(date +%s.%N)
 
@@ -70,6 +103,45 @@ top_ports() {
   ' "$1"
 }
 
+# Port list of the netlist top in $1, in the same form. The header names
+# and the declarations below it must agree.
+netlist_ports() {
+  awk '
+    /^module fre \(/ { header = 1; sub(/^module fre \(/, "") }
+    header {
+      line = $0
+      gsub(/[ \t]/, "", line)
+      if (line ~ /\);$/) { header = 0; declaring = 1; sub(/\);$/, "", line) }
+      count = split(line, field, ",")
+      for (i = 1; i <= count; i++) {
+        if (field[i] != "") named[field[i]] = 1
+      }
+      next
+    }
+    !declaring { next }
+    /^[ \t]*$/ { closed = 1; exit }
+    /^[ \t]*(input|output|inout)[ \t]+(\[[0-9]+:[0-9]+\][ \t]+)?[A-Za-z_][A-Za-z0-9_]*;[ \t]*$/ {
+      line = $0
+      sub(/;[ \t]*$/, "", line)
+      count = split(line, word, /[ \t]+/)
+      sub(/^[ \t]+/, "", line)
+      split(line, first, /[ \t]+/)
+      if (!(word[count] in named)) { print "declared, not in the header: " word[count] > "/dev/stderr"; bad = 1 }
+      declared[word[count]] = 1
+      print word[count], first[1]
+      ports++
+      next
+    }
+    { print "unparsed: " $0 > "/dev/stderr"; bad = 1 }
+    END {
+      for (name in named) {
+        if (!(name in declared)) { print "in the header, not declared: " name > "/dev/stderr"; bad = 1 }
+      }
+      if (!closed || bad || ports == 0) exit 1
+    }
+  ' "$1"
+}
+
 # Ports that the testbench connects on its fre instance
 bench_ports() {
   awk '
@@ -91,27 +163,33 @@ bench_ports() {
   ' tests/reset/reset_tb.sv
 }
 
-# Compile and run the bench on the RTL files given after the run folder.
-# Sets run_result to PASS, FAIL or a reason why the run did not complete,
-# and run_fails to the failing lines of the testbench.
+# Compile and run the bench on the RTL files, or the one netlist, given after
+# the run folder. Sets run_result to PASS, FAIL or a reason why the run did
+# not complete, and run_fails to the failing lines of the testbench.
 run_bench() {
   local dir=$1
   shift
   local top=""
   local file
-  for file in "$@"; do
-    [ "$(basename "$file")" = fre.sv ] && top=$file
-  done
+  if [ "$design" = netlist ]; then
+    top=$1
+  else
+    for file in "$@"; do
+      [ "$(basename "$file")" = fre.sv ] && top=$file
+    done
+  fi
   run_fails=""
   mkdir -p "$dir"
-  rm -f "$dir/reset_tb.vvp" "$dir/sim.log" "$dir/ports_rtl.txt" "$dir/ports_bench.txt" "$dir/ports_watched.txt"
+  rm -f "$dir/reset_tb.vvp" "$dir/sim.log" "$dir/ports_top.txt" "$dir/ports_bench.txt" "$dir/ports_watched.txt"
 
   # ports
   if [ -z "$top" ]; then
     run_result="no fre.sv in the RTL file list"
     return
   fi
-  if ! top_ports "$top" 2> "$dir/ports.err" | sort > "$dir/ports_rtl.txt"; then
+  local parser=top_ports
+  [ "$design" = rtl ] || parser=netlist_ports
+  if ! $parser "$top" 2> "$dir/ports.err" | sort > "$dir/ports_top.txt"; then
     run_result="port list of $top not parsed: $(head -3 "$dir/ports.err" | tr '\n' ' ')"
     return
   fi
@@ -120,25 +198,32 @@ run_bench() {
     return
   fi
   local port_diff
-  port_diff=$(diff <(awk '{print $1}' "$dir/ports_rtl.txt") "$dir/ports_bench.txt" | grep '^[<>]' | tr '\n' ' ' || true)
+  port_diff=$(diff <(awk '{print $1}' "$dir/ports_top.txt") "$dir/ports_bench.txt" | grep '^[<>]' | tr '\n' ' ' || true)
   if [ -n "$port_diff" ]; then
-    run_result="ports of $top and of the testbench instance differ (< RTL only, > bench only): $port_diff"
+    run_result="ports of $top and of the testbench instance differ (< ${design/rtl/RTL} only, > bench only): $port_diff"
     return
   fi
 
   # compile
+  # Icarus notes that a constant select in an always_* block makes the block
+  # sensitive to the whole vector. That only adds evaluations, so the note is
+  # accepted. The kit's flop file has edge paths with ifnone in its specify
+  # blocks, which Icarus does not take. The run has no -gspecify and ignores
+  # every specify block, so that note is accepted as well. Any other message
+  # stops the run.
+  local accepted='sorry: constant selects in always_\* processes are not fully supported'
+  if [ "$design" = netlist ]; then
+    accepted="^$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101\.v:[0-9]+: sorry: ifnone with an edge-sensitive path is not supported\.\$"
+  fi
   if ! iverilog -g2012 -o "$dir/reset_tb.vvp" -s reset_tb \
-      tests/reset/reset_cells.v tests/reset/reset_fakeram.sv "$@" tests/reset/reset_tb.sv \
+      "${models[@]}" "$@" tests/reset/reset_tb.sv \
       < /dev/null > "$dir/compile.log" 2>&1; then
-    run_result="iverilog failed: $(grep -m 3 -iE 'error|sorry' "$dir/compile.log" | tr '\n' ' ')"
+    run_result="iverilog failed: $(grep -vE "$accepted" "$dir/compile.log" | grep -m 3 -iE 'error|sorry' | tr '\n' ' ')"
     return
   fi
 
-  # Icarus notes that a constant select in an always_* block makes the block
-  # sensitive to the whole vector. That only adds evaluations, so the note is
-  # accepted, and any other message stops the run.
   local other
-  other=$(grep -v 'sorry: constant selects in always_\* processes are not fully supported' "$dir/compile.log" || true)
+  other=$(grep -vE "$accepted" "$dir/compile.log" || true)
   if [ -n "$other" ]; then
     run_result="unexpected iverilog messages: $(echo "$other" | head -3 | tr '\n' ' ')"
     return
@@ -163,7 +248,7 @@ run_bench() {
   # every output of the top must be watched
   awk '$1 == "reset_tb:" && $2 == "watch" {print $3}' "$dir/sim.log" | sort > "$dir/ports_watched.txt"
   local watch_diff
-  watch_diff=$(diff <(awk '$2 == "output" {print $1}' "$dir/ports_rtl.txt") "$dir/ports_watched.txt" \
+  watch_diff=$(diff <(awk '$2 == "output" {print $1}' "$dir/ports_top.txt") "$dir/ports_watched.txt" \
     | grep '^[<>]' | tr '\n' ' ' || true)
   if [ -n "$watch_diff" ]; then
     run_result="outputs of $top and watched outputs differ (< unwatched, > not an output): $watch_diff"
@@ -183,20 +268,45 @@ elapsed() {
   awk -v start="$started" -v now="$(date +%s.%N)" 'BEGIN { printf "%.1f s", now - start }'
 }
 
-# reset simulation of the RTL as it is
-if [ "$mode" = rtl ]; then
-  run_bench "$SIM_DIR/rtl" "${rtl_files[@]}"
-  log=$SIM_DIR/rtl/sim.log
+# Netlist copy for Icarus. Every cell goes to its RVT twin, and every kit
+# flop to its delayed wrapper. A flop type without a wrapper stops the
+# compile as an unknown module.
+prepare_netlist() {
+  local source=$1
+  local copy=$2
+  mkdir -p "$(dirname "$copy")"
+  sed -E -e 's/^( +[A-Za-z0-9_]+_ASAP7_75t)_(L|SL) /\1_R /' \
+    -e 's/^( +)((SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_R) /\1\2_delayed /' "$source" > "$copy"
+  local cells flops left
+  cells=$(grep -cE '^ +[A-Za-z0-9_]+ \\?[^ ]+ +\(' "$copy" || true)
+  flops=$(grep -cE '^ +[A-Za-z0-9]+_ASAP7_75t_R_delayed ' "$copy" || true)
+  left=$(grep -cE '^ +[A-Za-z0-9_]+_ASAP7_75t_(L|SL) ' "$copy" || true)
+  [ "$cells" -gt 0 ] && [ "$flops" -gt 0 ] || fail "$source: $cells instances, $flops kit flops"
+  [ "$left" -eq 0 ] || fail "$copy: $left LVT or SLVT cells left after the RVT mapping"
+  echo "reset_sim: netlist $source, $cells instances, $flops flops delayed by 10 ps"
+}
+
+# one run of the RTL or of the netlist as it is
+if [ "$mode" = rtl ] || [ "$mode" = final ]; then
+  if [ "$mode" = rtl ]; then
+    run_dir=$SIM_DIR/rtl
+    run_bench "$run_dir" "${rtl_files[@]}"
+  else
+    run_dir=$SIM_DIR/final
+    prepare_netlist "$FINAL_NETLIST" "$run_dir/fre_final.v"
+    run_bench "$run_dir" "$run_dir/fre_final.v"
+  fi
+  log=$run_dir/sim.log
   if [ -f "$log" ]; then
     grep -E '^reset_tb: (before|resets|first credit)' "$log" | sed 's/^reset_tb:/reset_sim:/' || true
     grep -E '^reset_tb: [0-9]+ verdicts' "$log" | sed 's/^reset_tb:/reset_sim:/' || true
   fi
-  if [ -s "$SIM_DIR/rtl/ports_watched.txt" ]; then
-    echo "reset_sim: $(wc -l < "$SIM_DIR/rtl/ports_rtl.txt") ports on fre, $(wc -l < "$SIM_DIR/rtl/ports_watched.txt") outputs watched"
+  if [ -s "$run_dir/ports_watched.txt" ]; then
+    echo "reset_sim: $(wc -l < "$run_dir/ports_top.txt") ports on fre, $(wc -l < "$run_dir/ports_watched.txt") outputs watched"
   fi
   [ ! -f "$log" ] || grep '^reset_tb: ok ' "$log" | sort -k3 | sed 's/^reset_tb: ok */reset_sim: ok /' || true
   [ -z "$run_fails" ] || echo "$run_fails" | sed 's/^reset_tb: FAIL /reset_sim: /'
-  echo "reset_sim: $(elapsed), logs in $SIM_DIR/rtl"
+  echo "reset_sim: $(elapsed), logs in $run_dir"
   case "$run_result" in
     PASS) echo "reset_sim: PASS" ;;
     FAIL) echo "reset_sim: FAIL"; exit 1 ;;
@@ -207,41 +317,64 @@ fi
 
 # Fault runs. A bench fault counts as caught only when its run completes
 # and the testbench reports a failure, because a crash shows nothing about
-# the bench. A ports fault must be stopped by the port check.
+# the bench. A ports fault must be stopped by the port check. An RTL fault
+# names the file it edits, and a netlist fault edits the netlist.
+if [ "$mode" = fault ]; then
+  list=$FAULT_LIST
+  fault_dir=$SIM_DIR/fault
+else
+  list=$FINAL_FAULT_LIST
+  fault_dir=$SIM_DIR/final_fault
+  prepare_netlist "$FINAL_NETLIST" "$fault_dir/fre_final.v"
+fi
 faults=0
 caught=0
-while IFS='|' read -r name expect file expression; do
+while IFS='|' read -r name expect rest; do
   name=$(echo "$name" | awk '{$1 = $1; print}')
   expect=$(echo "$expect" | awk '{$1 = $1; print}')
-  file=$(echo "$file" | awk '{$1 = $1; print}')
-  expression=$(echo "$expression" | sed -E 's/^[[:space:]]+|[[:space:]]+$//g')
   case "$name" in
     ""|\#*) continue ;;
   esac
+  file=""
+  expression=$rest
+  if [ "$design" = rtl ]; then
+    file=$(echo "${rest%%|*}" | awk '{$1 = $1; print}')
+    expression=${rest#*|}
+  fi
+  expression=$(echo "$expression" | sed -E 's/^[[:space:]]+|[[:space:]]+$//g')
   faults=$((faults + 1))
   case "$expect" in
     bench|ports) ;;
     *) fail "fault $name: expect '$expect' is neither bench nor ports" ;;
   esac
-  [ -n "$file" ] && [ -n "$expression" ] || fail "fault $name: line of $FAULT_LIST not parsed"
-  dir=$SIM_DIR/fault/$name
+  [ -n "$expression" ] && { [ "$design" = netlist ] || [ -n "$file" ]; } || fail "fault $name: line of $list not parsed"
+  dir=$fault_dir/$name
   rm -rf "$dir"
-  mkdir -p "$dir/rtl"
   copies=()
-  found=0
-  for source in "${rtl_files[@]}"; do
-    cp "$source" "$dir/rtl/"
-    copies+=("$dir/rtl/$(basename "$source")")
-    if [ "$(basename "$source")" = "$file" ]; then
-      found=1
-      sed -i -e "$expression" "$dir/rtl/$file"
-      if cmp -s "$source" "$dir/rtl/$file"; then
-        fail "fault $name: '$expression' does not change $file"
-      fi
+  if [ "$design" = netlist ]; then
+    mkdir -p "$dir"
+    sed -e "$expression" "$fault_dir/fre_final.v" > "$dir/fre_final.v"
+    if cmp -s "$fault_dir/fre_final.v" "$dir/fre_final.v"; then
+      fail "fault $name: '$expression' does not change the netlist"
     fi
-  done
-  [ "$found" -eq 1 ] || fail "fault $name: $file is not in $RTL_LIST"
-  printf '%s\n' "${copies[@]}" > "$dir/rtl_files.txt"
+    copies+=("$dir/fre_final.v")
+  else
+    mkdir -p "$dir/rtl"
+    found=0
+    for source in "${rtl_files[@]}"; do
+      cp "$source" "$dir/rtl/"
+      copies+=("$dir/rtl/$(basename "$source")")
+      if [ "$(basename "$source")" = "$file" ]; then
+        found=1
+        sed -i -e "$expression" "$dir/rtl/$file"
+        if cmp -s "$source" "$dir/rtl/$file"; then
+          fail "fault $name: '$expression' does not change $file"
+        fi
+      fi
+    done
+    [ "$found" -eq 1 ] || fail "fault $name: $file is not in $RTL_LIST"
+    printf '%s\n' "${copies[@]}" > "$dir/rtl_files.txt"
+  fi
 
   run_bench "$dir" "${copies[@]}"
   first=$( (echo "$run_fails" | grep ' unknown from ' || echo "$run_fails") | head -1 | sed 's/^reset_tb: FAIL //')
@@ -256,11 +389,15 @@ while IFS='|' read -r name expect file expression; do
   else
     echo "reset_sim fault $name: not caught as expected ($expect), $run_result"
   fi
-done < "$FAULT_LIST"
+done < "$list"
 
-[ "$faults" -gt 0 ] || fail "$FAULT_LIST lists no faults"
-echo "reset_sim fault: $caught of $faults caught in $(elapsed), logs in $SIM_DIR/fault"
-echo "reset_sim fault: one copy alone runs with SIM_DIR=$SIM_DIR/fault/NAME RTL_LIST=$SIM_DIR/fault/NAME/rtl_files.txt $0"
+[ "$faults" -gt 0 ] || fail "$list lists no faults"
+echo "reset_sim fault: $caught of $faults caught in $(elapsed), logs in $fault_dir"
+if [ "$design" = rtl ]; then
+  echo "reset_sim fault: one copy alone runs with SIM_DIR=$fault_dir/NAME RTL_LIST=$fault_dir/NAME/rtl_files.txt $0"
+else
+  echo "reset_sim fault: one copy alone runs with SIM_DIR=$fault_dir/NAME FINAL_NETLIST=$fault_dir/NAME/fre_final.v $0 --final"
+fi
 if [ "$caught" -ne "$faults" ]; then
   echo "reset_sim fault: FAIL"
   exit 1
