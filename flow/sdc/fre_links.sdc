@@ -23,8 +23,10 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # reset pins
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# They count from the mean register arrival like the other ports, so that
+# the flow constraints can add the tester's scan_clk delay on the same pins.
+set_input_delay 0 {*}$core_outside [get_ports core_rst_n]
+set_input_delay 0 {*}$ring_outside [get_ports ring_rst_n]
 # Both reset pins are asynchronous and reach only the first stages of their
 # synchronizers. One core period keeps each wire from a pin short, so that
 # a reset edge reaches every synchronizer within one core cycle.
