@@ -95,21 +95,47 @@ export views_fault_tcl
 
 views-fault:
 	rm -rf $(FAULT_DIR)/views
-	mkdir -p $(FAULT_DIR)/views
-	for file in 6_final.odb 6_final.v 6_route.spef 6_eco.spef; do \
+	mkdir -p $(FAULT_DIR)/views/reports
+	for file in 6_final.odb 6_final.v 6_final.gds 6_route.spef 6_eco.spef scan_chains.txt; do \
 	  if [ -f $(BUILD_DIR)/$$file ]; then ln -s $(abspath $(BUILD_DIR))/$$file $(FAULT_DIR)/views/$$file; fi; \
 	done
 	cp -r $(VIEWS_DIR) $(FAULT_DIR)/views/views
+	cp $(BUILD_DIR)/reports/views_*.data $(FAULT_DIR)/views/reports/
 	printf '%s\n' "$$views_fault_tcl" > $(FAULT_DIR)/views/make_fault.tcl
 	spef=$$(ls $(FAULT_DIR)/views/6_eco.spef $(FAULT_DIR)/views/6_route.spef 2>/dev/null | head -1); \
 	BUILD_DIR=$(FAULT_DIR)/views VIEW_SPEF=$$spef $(CHECK_OPENROAD) $(FAULT_DIR)/views/make_fault.tcl
+	awk '/^chain 5 / { $$NF = $$NF - 1; print; skip = 1; next } skip && !/^#/ { skip = 0; next } { print }' \
+	  $(VIEWS_DIR)/fre_scan_chains.txt > $(FAULT_DIR)/views/views/fre_scan_chains.txt
+	awk '/^  PIN cmd0_credit$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 1; $$4 += 1; pin = 0 } { print }' \
+	  $(VIEWS_DIR)/fre.lef > $(FAULT_DIR)/views/views/fre.lef
 	BUILD_DIR=$(FAULT_DIR)/views VIEWS_DIR=$(FAULT_DIR)/views/views VIEWS_CHECK_ONLY=1 \
-	  $(CHECK_OPENROAD) flow/views.tcl; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  clock to output: ff below tt below ss" $(FAULT_DIR)/views/reports/views.rpt; then \
-	  echo "views-fault: the view check failed on the two-corner fast model, as it must"; \
+	  $(CHECK_OPENROAD) flow/views.tcl; status=$$?; report=$(FAULT_DIR)/views/reports/views.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  clock to output: ff below tt below ss" $$report \
+	  && grep -q "^FAIL  chains: lengths add up" $$report && grep -q "^FAIL  abstract: .* signal pins on the edge" $$report; then \
+	  echo "views-fault: the view check failed on the two-corner fast model, the short chain and the moved pin, as it must"; \
 	else \
-	  echo "views-fault: FAIL, the view check did not find the slow fast model"; exit 1; \
+	  echo "views-fault: FAIL, the view check missed a bad input"; exit 1; \
 	fi
+
+# IR maps of both modes and rails, the drop report and the bump list that
+# they assume, copied into the views after 'make ir-final'. A missing or
+# empty file, a map that is no PNG or a report without its verdict fails.
+IR_FILES ?= $(addprefix $(BUILD_DIR)/reports/,ir_final.rpt ir_func_VDD.png ir_func_VSS.png ir_shift_VDD.png ir_shift_VSS.png)
+.PHONY: views-ir
+views-ir:
+	@rm -rf $(VIEWS_DIR)/ir; mkdir -p $(VIEWS_DIR)/ir; status=0; \
+	for file in $(IR_FILES) signoff/fre.bumps.toml; do \
+	  if [ ! -s $$file ]; then \
+	    echo "views-ir: FAIL, $$file is missing or empty"; status=1; continue; \
+	  fi; \
+	  case $$file in \
+	    *.png) printf '\211PNG\r\n\032\n' | cmp -s -n 8 - $$file || { echo "views-ir: FAIL, $$file is no PNG"; status=1; continue; } ;; \
+	    *.rpt) grep -Eq '^ir_drop: (PASS|FAIL)$$' $$file || { echo "views-ir: FAIL, $$file has no verdict"; status=1; continue; } ;; \
+	  esac; \
+	  cp $$file $(VIEWS_DIR)/ir/ && echo "views-ir: $$file"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "views-ir: PASS, maps, report and bumps in $(VIEWS_DIR)/ir"; else echo "views-ir: FAIL"; fi; \
+	exit $$status
 
 check-clocks:
 	$(CHECK_OPENROAD) scripts/check_clocks.tcl
@@ -197,14 +223,19 @@ drop: $(BUILD_DIR)/3_pdn.odb
 # otherwise start the finish stage from here. A missing database fails the
 # check.
 IR_ODB ?= $(BUILD_DIR)/6_final.odb
+IR_BUMPS ?= signoff/fre.bumps.toml
 ir-final:
-	/usr/bin/python3 scripts/ir_drop.py --final --threads 2 --bumps signoff/fre.bumps.toml $(IR_ODB)
+	IR_ODB=$(IR_ODB) IR_BUMPS=$(IR_BUMPS) THREADS=2 scripts/ir_final.sh
 
-# The same check fed at two pads a rail must fail.
+# The same check fed at two pads a rail must fail, shift included, which
+# passes on the full bump list. It reuses the activity of the last ir-final
+# run when there is one.
 ir-final-fault:
-	/usr/bin/python3 scripts/ir_drop.py --final --threads 2 --bumps signoff/fre.bumps.toml --only-bumps 2 \
-	  --build-dir $(BUILD_DIR)/ir_fault $(IR_ODB); status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "OVER THE LIMIT" $(BUILD_DIR)/ir_fault/reports/ir_final.rpt; then \
+	BUILD_DIR=$(BUILD_DIR)/ir_fault IR_ODB=$(IR_ODB) IR_BUMPS=$(IR_BUMPS) IR_PADS=2 THREADS=2 \
+	  IR_VCD_DIR=$$([ -s $(BUILD_DIR)/ir/shift.vcd ] && echo $(BUILD_DIR)/ir) scripts/ir_final.sh; status=$$?; \
+	report=$(BUILD_DIR)/ir_fault/reports/ir_final.rpt; \
+	if [ $$status -ne 0 ] && grep -Eq "^shift +VDD .* OVER THE LIMIT$$" $$report \
+	  && grep -Eq "^shift +VSS .* OVER THE LIMIT$$" $$report; then \
 	  echo "ir-final-fault: the drop check failed on two pads a rail, as it must"; \
 	else \
 	  echo "ir-final-fault: FAIL, the drop check did not find the missing pads"; exit 1; \

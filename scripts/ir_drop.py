@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-"""Static IR drop of the fre supply grid, on the floorplan or the routed database.
+"""Static IR drop of the fre supply grid on the floorplan, and the bump placement.
 
 We read the straps and vias of VDD and VSS from the database, build a
 resistor network from them and feed it at the bump points of bumps.toml.
 Logic current is spread evenly along the M1 and M2 rails, and each macro's
 current along its own M4 supply pins. The worst drop per rail is checked
-against 3% of 0.7 V in the functional peak and in scan shift. With --final,
-on the routed database, each cell instead draws its own power from OpenROAD
-at its place on the rails.
+against 3% of 0.7 V in the functional peak and in scan shift. The routed
+database is checked by scripts/ir_final.sh with OpenROAD's solver.
 """
 
 import argparse
@@ -19,7 +18,6 @@ import subprocess
 import sys
 import tempfile
 import tomllib
-import traceback
 import zlib
 from collections import defaultdict
 from pathlib import Path
@@ -41,8 +39,6 @@ SLEW_PS = 40.0
 RAIL_LAYERS = ("M1", "M2")
 BUMP_PITCH_UM = 50.0
 BUMP_PAD_UM = 16.0
-FUNC_ACTIVITY = 0.2
-POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 
 # database dump
@@ -628,267 +624,6 @@ def keep_pads(sources, centres, count):
     return trimmed, kept
 
 
-# routed database
-
-def power_session(odb, spef, mode, build_dir, threads):
-    handle, out = tempfile.mkstemp(prefix=f"ir_power_{mode}_", suffix=".txt")
-    os.close(handle)
-    log = build_dir / "logs" / f"ir_power_{mode}.log"
-    env = dict(os.environ, IR_POWER_DB=str(odb), IR_POWER_SPEF=str(spef), IR_POWER_MODE=mode,
-               IR_POWER_OUT=out, IR_POWER_ACTIVITY=str(FUNC_ACTIVITY), BUILD_DIR=str(build_dir),
-               CORNERS="tt")
-    command = ["openroad", "-no_init", "-exit", "-threads", str(threads), "-log", str(log),
-               str(ROOT / "scripts" / "ir_power.tcl")]
-    try:
-        result = subprocess.run(command, env=env, cwd=ROOT, capture_output=True, text=True)
-        if result.returncode != 0 or os.path.getsize(out) == 0 or not os.path.exists(out + ".design"):
-            sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
-            sys.exit(f"ir_drop: the {mode} power session failed, see {log}")
-        return read_power(out, mode)
-    finally:
-        for path in (out, out + ".design", out + ".parasitics"):
-            if os.path.exists(path):
-                os.unlink(path)
-
-
-def read_power(path, mode):
-    cells = []
-    missing = None
-    with open(path) as lines:
-        for number, line in enumerate(lines, 1):
-            word = line.split()
-            try:
-                if word[0] == "cell" and len(word) == 6:
-                    cells.append([float(v) for v in word[1:]])
-                    continue
-                if word[0] == "parasitics" and len(word) == 3:
-                    missing, open_outputs = int(word[1]), int(word[2])
-                    continue
-            except (IndexError, ValueError):
-                pass
-            sys.exit(f"ir_drop: line {number} of the {mode} instance powers is not understood: {line.strip()}")
-    if missing is None or missing > 0:
-        sys.exit(f"ir_drop: {missing if missing is not None else 'an unknown number of'} driven nets "
-                 f"have no parasitics in the {mode} power session, so the SPEF does not fit the database")
-    groups = {}
-    table = []
-    with open(path + ".design") as lines:
-        for line in lines:
-            word = line.split()
-            if word and word[0] in POWER_GROUPS:
-                groups[word[0]] = float(word[4])
-                table.append(line.rstrip())
-            elif word and word[0] in ("Group", "Power"):
-                table.append(line.rstrip())
-    absent = [group for group in POWER_GROUPS if group not in groups]
-    if absent:
-        sys.exit(f"ir_drop: the {mode} power report has no line for {', '.join(absent)}")
-    cells = np.array(cells, dtype=float).reshape(-1, 5)
-
-    # The list must add up to the design report, which catches an instance
-    # left out.
-    logic_w = float(cells[:, 4].sum())
-    expected_w = groups["Total"] - groups["Macro"]
-    if not np.isfinite(logic_w) or not abs(logic_w - expected_w) <= 1e-3 * expected_w:
-        sys.exit(f"ir_drop: the {mode} instance powers add up to {1e3 * logic_w:.3f} mW, "
-                 f"the design report gives {1e3 * expected_w:.3f} mW of logic")
-    return {"cells": cells, "groups": groups, "table": table, "open": open_outputs}
-
-
-def rail_attach(grid, cells):
-    """The point under each cell's centre on the M2 rail (with the M1 rail
-    folded in) along its bottom or top edge, per rail, or None."""
-    edges = defaultdict(list)
-    for net, layer, x0, y0, x1, y1 in grid["wires"]:
-        if layer == "M2":
-            for y in range(y0, y1 + 1):
-                edges[(net, y)].append((x0, x1, (y0 + y1) // 2))
-    points = {"VDD": [], "VSS": []}
-    for x0, y0, x1, y1 in cells[:, :4].astype(np.int64):
-        x = (x0 + x1) // 2
-        for net, found in points.items():
-            hit = None
-            for edge in (y0, y1):
-                for left, right, centre in edges.get((net, edge), ()):
-                    if left <= x <= right:
-                        hit = (int(x), int(centre))
-                        break
-                if hit:
-                    break
-            found.append(hit)
-    return points
-
-
-def final_run(args, build_dir, odb, bump_file, say):
-    spef = Path(args.spef) if args.spef else odb.parent / "6_eco.spef"
-    if not args.spef and not spef.exists():
-        spef = odb.parent / "6_route.spef"
-    for path in (odb, spef, bump_file):
-        if not path.exists():
-            sys.exit(f"ir_drop: {path} is missing")
-    for folder in ("logs", "reports", "views/ir"):
-        (build_dir / folder).mkdir(parents=True, exist_ok=True)
-    views = build_dir / "views" / "ir"
-
-    dump = dump_grid(odb.resolve(), build_dir, args.threads)
-    grid = read_dump(dump)
-    os.unlink(dump)
-    dbu = grid["dbu"]
-    macro_count = len(grid["macros"])
-    sources, centres = read_bumps(bump_file)
-    if args.only_bumps is not None:
-        sources, centres = keep_pads(sources, centres, args.only_bumps)
-    power = {mode: power_session(os.path.abspath(odb), os.path.abspath(spef), mode, build_dir, args.threads)
-             for mode in ("func", "shift")}
-
-    def shown(path):
-        path = Path(os.path.abspath(path))
-        return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
-
-    say("Static IR drop on the routed database")
-    say(f"database    {shown(odb)}")
-    say(f"parasitics  {shown(spef)}, every driven net annotated "
-        f"(cell outputs that drive no net: {power['func']['open']})")
-    pads = {net: sum(1 for c in centres if c[0] == net) for net in ("VDD", "VSS")}
-    say(f"bumps       {shown(bump_file)}: {pads['VDD']} VDD and {pads['VSS']} VSS pads, "
-        f"{sum(len(v) for v in sources.values())} feed points on M9"
-        + (f" (first {args.only_bumps} pads of each rail only)" if args.only_bumps is not None else ""))
-    say(f"grid        {len(grid['wires'])} straps, {len(grid['vias'])} vias, {macro_count} macros")
-    say()
-
-    # supply points of every cell
-    attach = {"VDD": set(), "VSS": set()}
-    points_of = {}
-    for mode, result in power.items():
-        points_of[mode] = rail_attach(grid, result["cells"])
-        for net in attach:
-            attach[net].update(p for p in points_of[mode][net] if p)
-
-    networks = {}
-    for net in ("VDD", "VSS"):
-        feeds = [(layer, x, y) for layer, x, y in sources.get(net, [])]
-        if not feeds:
-            sys.exit(f"ir_drop: no feed points for {net}")
-        rail_points = sorted(attach[net])
-        cell_points = [("M2", x / dbu, y / dbu) for x, y in rail_points]
-        network, shapes, extra = build_net(grid, net, feeds + cell_points, dbu)
-        if network.stray:
-            sys.exit(f"ir_drop: {len(network.stray)} {net} feed or cell points lie on no {net} shape, "
-                     f"for example {network.stray[0]}")
-        keys = np.array([(k[1], k[2]) for k in network.keys], dtype=np.int64)
-        layers = np.array([k[0] for k in network.keys])
-        node_of = dict(zip(rail_points, extra[len(feeds):]))
-        networks[net] = (network, shapes, extra[:len(feeds)], node_of, keys, layers)
-        say(f"{net}: {len(network.keys)} nodes, {len(rail_points)} cell supply points on the M1/M2 rails")
-    say()
-
-    # power per mode
-    # The margin covers the whole functional peak here, macros included,
-    # where the floorplan model applies it to the logic alone.
-    loads = {}
-    for mode, result in power.items():
-        groups = result["groups"]
-        logic_w = groups["Total"] - groups["Macro"]
-        if mode == "func":
-            scale = LOGIC_TT_MW * 1e-3 / logic_w * LOGIC_MARGIN
-            macro_mw = MACRO_FUNC_MW * LOGIC_MARGIN
-            say(f"func: OpenROAD at TT, {FUNC_ACTIVITY} transitions per core_clk cycle on every net "
-                "(estimate, no gate-level activity of the bench workload)")
-        else:
-            scale = 1.0
-            macro_mw = MACRO_SHIFT_MW
-            say("shift: OpenROAD at TT, every flop output and scan_in toggling once per scan_clk "
-                "cycle (4 ns), the logic between them at the density that OpenROAD propagates "
-                "(estimate)")
-        for line in result["table"]:
-            say("  " + line)
-        say(f"  logic {1e3 * logic_w:.2f} mW from OpenROAD" +
-            (f", scaled to the {LOGIC_TT_MW:g} mW peak estimate and times {LOGIC_MARGIN}"
-             f" (x{scale:.3f}): {1e3 * logic_w * scale:.2f} mW" if mode == "func" else ""))
-        liberty_mw = 1e3 * groups["Macro"] / max(macro_count, 1)
-        say(f"  macros {macro_count} x {macro_mw:.2f} mW on their M4 pins "
-            f"(OpenROAD gives {liberty_mw:.2f} mW each, not used)")
-        total_mw = 1e3 * logic_w * scale + macro_mw * macro_count
-        say(f"  total {total_mw:.2f} mW, {total_mw / SUPPLY_V:.1f} mA a rail, "
-            f"{len(result['cells'])} cells with power")
-        loads[mode] = (result["cells"][:, 4] * scale, points_of[mode], macro_mw)
-    say()
-
-    failed = False
-    full_scale_mv = LIMIT_PCT / 100.0 * SUPPLY_V * 1e3
-    rows = []
-    for mode, (watts, points, macro_mw) in loads.items():
-        for net in ("VDD", "VSS"):
-            network, shapes, feeds, node_of, keys, layers = networks[net]
-            density = densities(shapes, 0.0, macro_mw)
-            current, stranded = load_currents(network, shapes, density, dbu)
-            nodes = np.array([node_of[p] if p else -1 for p in points[net]], dtype=np.int64)
-            loose = nodes < 0
-            if loose.any():
-                say(f"  {mode} {net}: {int(loose.sum())} cells ({1e3 * watts[loose].sum() / SUPPLY_V:.3f} mA) "
-                    f"sit on no {net} rail")
-                failed = True
-            np.add.at(current, nodes[~loose], watts[~loose] / SUPPLY_V)
-            drop, lost, floating = solve(network, current, feeds)
-            if stranded + lost > 1e-9:
-                say(f"  {mode} {net}: {1e3 * (stranded + lost):.3f} mA on shapes or {floating} nodes "
-                    f"that no feed point reaches")
-                failed = True
-
-            # Rails carry only point loads and peak at a node. Macro pins carry
-            # their current spread along them.
-            coords = [keys]
-            values = [drop * 1e3]
-            where = [layers]
-            for shape in shapes:
-                if shape["kind"] == "macro":
-                    points_along, profile = shape_profile(shape, drop, density(shape), dbu)
-                    if len(points_along):
-                        coords.append(points_along)
-                        values.append(profile * 1e3)
-                        where.append(np.full(len(profile), shape["layer"]))
-            coords = np.concatenate(coords)
-            values = np.concatenate(values)
-            where = np.concatenate(where)
-            if not np.isfinite(values).any():
-                sys.exit(f"ir_drop: no {mode} {net} drop was computed")
-            worst = int(np.nanargmax(values))
-            percent = 100.0 * values[worst] / 1e3 / SUPPLY_V
-            over = not percent <= LIMIT_PCT
-            failed |= over
-            rows.append((mode, net, values[worst], percent, coords[worst] / dbu, where[worst], over))
-
-            # The map also takes the rails between their nodes, where the
-            # drop runs straight from one node to the next.
-            for shape in shapes:
-                if shape["kind"] == "strap" and shape["layer"] in RAIL_LAYERS:
-                    points_along, profile = shape_profile(shape, drop, 0.0, dbu)
-                    if len(points_along):
-                        coords = np.concatenate([coords, points_along])
-                        values = np.concatenate([values, profile * 1e3])
-            shown_values = np.isfinite(values)
-            picture, _ = rail_picture(coords[shown_values], values[shown_values], grid, centres, net,
-                                      full_scale_mv)
-            write_png(views / f"{mode}_{net}.png", with_colour_bar(picture).astype(np.uint8))
-            volts = SUPPLY_V - drop if net == "VDD" else drop
-            with open(views / f"{mode}_{net}.csv", "w") as handle:
-                handle.write("layer,x_um,y_um,voltage_v,drop_mv\n")
-                for index in np.flatnonzero(np.isfinite(drop)):
-                    handle.write(f"{layers[index]},{keys[index, 0] / dbu:.3f},{keys[index, 1] / dbu:.3f},"
-                                 f"{volts[index]:.6f},{1e3 * drop[index]:.4f}\n")
-
-    say(f"mode   rail  worst mV  % of {SUPPLY_V} V  limit  x um     y um     layer  verdict")
-    for mode, net, millivolts, percent, (x, y), layer, over in rows:
-        say(f"{mode:6s} {net:5s} {millivolts:8.2f}  {percent:9.2f}  {LIMIT_PCT:4.1f}%  {x:7.2f}  {y:7.2f}  "
-            f"{layer:5s}  {'OVER THE LIMIT' if over else 'ok'}")
-    say()
-    say(f"maps: {shown(views)}/{{func,shift}}_{{VDD,VSS}}.{{png,csv}}, colour full scale "
-        f"{full_scale_mv:.1f} mV ({LIMIT_PCT:g}% of {SUPPLY_V} V), bump pads and macros outlined")
-    say("The drop is static, from our own resistor model of the VDD and VSS straps and vias, "
-        "with the M1 rails folded into the M2 rails.")
-    return failed
-
-
 # main
 
 def main():
@@ -899,11 +634,6 @@ def main():
     parser.add_argument("--place-bumps", action="store_true",
                         help="write BUILD_DIR/bumps.toml at the worst offset and stop")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--final", action="store_true",
-                        help="routed database (default BUILD_DIR/6_final.odb) with the power of every "
-                             "instance from OpenROAD; report and maps in BUILD_DIR")
-    parser.add_argument("--spef", help="with --final, default: 6_eco.spef beside the database, "
-                                        "else 6_route.spef")
     parser.add_argument("--only-bumps", type=int, metavar="N",
                         help="feed each rail at its first N pads only (a bad input that must fail)")
     args = parser.parse_args()
@@ -911,28 +641,8 @@ def main():
     build_dir = Path(args.build_dir)
     if not build_dir.is_absolute():
         build_dir = ROOT / build_dir
-    odb = Path(args.odb) if args.odb else build_dir / ("6_final.odb" if args.final else "3_pdn.odb")
+    odb = Path(args.odb) if args.odb else build_dir / "3_pdn.odb"
     bump_file = Path(args.bumps) if args.bumps else build_dir / "bumps.toml"
-
-    if args.final:
-        lines = []
-
-        def say(text=""):
-            print(text, flush=True)
-            lines.append(text)
-
-        try:
-            failed = final_run(args, build_dir, odb, bump_file, say)
-        except SystemExit as stop:
-            say(str(stop.code))
-            failed = True
-        except Exception:
-            say(traceback.format_exc().rstrip())
-            failed = True
-        say(f"ir_drop: {'FAIL' if failed else 'PASS'}")
-        (build_dir / "reports").mkdir(parents=True, exist_ok=True)
-        (build_dir / "reports" / "ir_final.rpt").write_text("\n".join(lines) + "\n")
-        return 1 if failed else 0
 
     needed = [odb] if args.place_bumps else [odb, bump_file]
     for path in needed:
