@@ -74,11 +74,13 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 2
 
 views:
 	VIEWS_DIR=$(VIEWS_DIR) $(CHECK_OPENROAD) flow/views.tcl
-	cp $(BUILD_DIR)/scan_chains.txt $(VIEWS_DIR)/fre_scan_chains.txt
 
-# A copy of the views whose fast model comes from a session with the slow
-# corner loaded as well. Its clock to output is then the slow one, and the
-# check of the views must fail. It needs the views of 'make views'.
+# A copy of the views with three bad inputs, each for a check of its own: a
+# fast model written in a session with the slow corner loaded as well (its
+# clock to output is then the slow one), chain 5 one flop short with a
+# header that agrees, and the abstract's cmd0_credit pin moved 1 um into the
+# block. The check of the views must fail on each. It needs the views and
+# the session data of 'make views'.
 define views_fault_tcl
 set ::env(CORNERS) "ss ff"
 source flow/common.tcl

@@ -5,14 +5,185 @@ These notes are for the DPU top owner who places four ``fre`` blocks, one per
 core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
+Unless a figure says otherwise, it comes from the ``route-2`` database
+(run records ``route-2`` and ``signoff-1``). The tables of clock arrivals and
+model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
+the build folder, so they can be pasted in again from the final run.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``$(BUILD_DIR)/views`` from the routed
+database, reads each one back with the tool that will use it, and prints a
+report (``reports/views.rpt``) whose last line is ``views: PASS`` or
+``views: FAIL``. ``make views-ir`` adds the drop maps after ``make ir-final``.
+No view is committed.
+
+======================== ================================================ ============================
+File                     Contents                                         Read back by
+======================== ================================================ ============================
+``fre.gds``              layout, SRAMs as outlines                        KLayout
+``fre.lef``              abstract with pins, M9 supply pins and           OpenROAD, with the tech LEF
+                         obstructions
+``fre.v``                netlist without fillers and taps                 OpenROAD, linked at SS/TT/FF
+``fre.spef``             parasitics of the routed nets                    OpenROAD, at SS/TT/FF
+``fre_<mode>.sdc``       constraints of one mode (func, mbist, shift,     OpenSTA, one mode each
+                         capture) with the port budgets
+``fre_<corner>.lib``     timing model at SS, TT or FF                     OpenSTA, and against the
+                                                                          block's own timing
+``fre_scan_chains.txt``  the sixteen chains with their flops in order     chain parser
+``fre_scan_groups.txt``  taps, flop counts and arrivals of the groups     group parser
+``ir/``                  drop report, four maps and the bump list         ``make views-ir``
+======================== ================================================ ============================
+
+The kit has no layout for ``fakeram_256x128``. The GDS therefore holds each
+of the eight instances as the cell ``fakeram_256x128`` with its outline
+(16.72 by 84 um on layer 235/0) and nothing else, and the top must merge the
+macro's real layout into that cell by name before its own DRC and LVS.
+
+The flow has one set of extraction rules, so one SPEF serves every corner.
+The corner enters through the Liberty files alone.
+
+Each mode's SDC is the project's constraint file with every budget resolved.
+The port budgets count from the clock at a reference register near the mean
+arrival (``-reference_pin``), so they hold for this layout only and are
+written again by every run.
+
 Placement and pins
 ------------------
 
-The block is a rectangle 1.4 times as wide as it is tall, with commands and
-their credits on the west edge, verdicts on the east edge, the register ring
-on the north edge and the scan ports, ``core_clk`` and ``core_rst_n`` on the
-south edge. Signals use M1 to M7 only. M8 and M9 inside the outline carry the
-block's power grid.
+The block is a rectangle 1.4 times as wide as it is tall (227.556 by
+162.540 um in ``route-2``, 231.768 by 165.510 um from the next pass on), with
+commands and their credits on the west edge, verdicts on the east edge, the
+register ring on the north edge and the scan ports, ``core_clk`` and
+``core_rst_n`` on the south edge. West and east pins are on M4, north and
+south pins on M5. Signals use M1 to M7 only. M8 and M9 inside the outline
+carry the block's power grid, and the abstract blocks M1 to M9 over the
+whole outline.
+
+The read-back loads the abstract into a session with only the technology LEF,
+as the top does, and checks that the outline is the routed die, that every
+signal pin touches its edge on its layer and matches the routed database,
+that VDD and VSS are pins on M9, and that M1 to M7 are blocked everywhere.
+
+Timing models
+-------------
+
+Each model is written in a session with its own corner alone, from
+constraints whose clock ports have a 20 ps slew and no driving cell, a
+``BUFx4`` drive on the other inputs and 4 fF on every output. The models are
+nominal: the block's 5% OCV derates are not in them. At SS on ``route-2``, in
+a model session with the derates left in place, they moved the block's own setup and hold constraints at ``cmd0_valid`` by
+about 29 ps each (-206 against -235 ps, 324 against 295 ps) and its clock to
+output by 5%. The top must therefore apply its OCV to the model's arcs, and a
+derate on cell delays covers only the clock to output, so the top must keep
+about 30 ps of margin on the block's setup and hold constraints at SS.
+
+``make views`` holds each model against the block's own timing in the session
+that wrote it, at 18 sample ports (command, verdict and ring inputs and
+outputs). The block's setup constraint at an input is the period less the
+setup uncertainty, the latest arrival and the worst setup slack from the
+port. Its hold constraint is the earliest arrival less the hold slack and
+the hold uncertainty. Each is held against the worse of the model's rise and
+fall values. An output's latest arrival is held against the model's table at
+4 fF. Both sides are nominal, and the tolerance is 2 ps. On ``route-2`` the
+worst difference was 0.01 ps at every corner, for example:
+
+====== ================ ======================= ========== ==========
+Corner Port             Arc                     Block (ps) Model (ps)
+====== ================ ======================= ========== ==========
+ss     ``cmd0_valid``   setup                   -234.9     -234.9
+ss     ``cmd0_valid``   hold                    295.0      295.0
+ss     ``vrd0_valid``   clock to output, rise   645.2      645.2
+ff     ``vrd0_valid``   clock to output, rise   375.1      375.1
+====== ================ ======================= ========== ==========
+
+Clock insertion
+---------------
+
+The insertion delay of each clock port is the late rising arrival at the
+flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
+from ``make views`` on the ``route-2`` database. The SRAM clock pins are left
+out, because the tree clocks them 40 to 80 ps ahead of their flops by design.
+
+======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
+Clock    Mode    Group SS min SS mean SS max TT min TT mean TT max FF min FF mean FF max
+======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
+core_clk func    0        416     441    481    314     331    359    255     268    291
+core_clk func    1        430     448    471    322     335    352    260     270    287
+core_clk func    2        424     450    479    320     338    358    259     274    289
+core_clk func    3        429     438    454    322     329    346    260     267    286
+ring_clk func    ring     223     230    245    177     183    197    148     154    166
+scan_clk shift   0        367     392    432    277     294    322    225     238    260
+scan_clk shift   1       1347    1364   1388    911     924    942    672     683    699
+scan_clk shift   2       2370    2396   2425   1588    1606   1626   1160    1175   1191
+scan_clk shift   3       3319    3328   3345   2203    2210   2227   1594    1601   1620
+scan_clk shift   ring    1343    1349   1365    897     903    916    653     659    671
+scan_clk capture 0        367     392    432    277     294    322    225     238    260
+scan_clk capture 1        363     381    404    268     281    299    213     224    240
+scan_clk capture 2        406     432    460    304     322    342    244     259    275
+scan_clk capture 3        366     375    392    273     280    297    218     226    244
+scan_clk capture ring     360     366    381    254     260    273    194     200    212
+======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
+
+The spread of ``core_clk`` over all four groups is 65 ps at SS.
+``scripts/check_clocks.tcl`` measures the same trees with the ``BUFx4``
+driver of the mode constraints on the clock port, which adds about 10 ps to
+every SS arrival.
+
+Scan groups and chains
+----------------------
+
+Group ``g`` is clocked in shift by tap ``g`` of ``u_clocking.u_scan_delay``
+(``scan_clk`` itself for group 0), through ``u_clocking.g_shift[g]`` and the
+group mux ``u_clocking.g_group[g]``. The ring flops shift with group 1
+through a short delay line of their own. The offsets of the mean arrivals
+from one group to the next, from the same run, are:
+
+====== ====================== ====================== ======================
+Corner Group 0 to 1 (ps)      Group 1 to 2 (ps)      Group 2 to 3 (ps)
+====== ====================== ====================== ======================
+SS     972                    1032                   932
+TT     630                    682                    604
+FF     445                    492                    426
+====== ====================== ====================== ======================
+
+The delay line is made of kit cells, so its taps are 1.0 ns apart at SS
+only and shrink to about 0.45 ns at FF. The shift window below holds at
+every corner, because a faster line brings every tap low earlier. The group
+file repeats these figures with each group's tap, flop count and chains, and
+the check of the views holds the SS offsets to 1000 +- 100 ps.
+
+Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
+group, and the chain file lists every flop in order. The check of the views
+requires sixteen chains whose ports exist in the netlist, whose lengths add up
+to the 9,609 scan flops of ``route-2``, and whose every flop sits in the clock
+tree of its chain's group. The chains pass through ``SDFH`` flops, which have
+only an inverted output, so a bit is inverted once for every flop that it
+passes. The tester computes the polarity of each position from the chain
+length. ``scan_out`` is held low while ``test_mode`` is 0.
+
+Tester rules
+------------
+
+================ ========================================= ==========================================
+Signal           Rule                                      Reason
+================ ========================================= ==========================================
+``test_mode``    changes only with ``core_clk``,           it selects the clock of every register
+                 ``ring_clk`` and ``scan_clk`` stopped low
+``scan_en``      changes 5.5 to 7 ns after a rising edge   it also switches the group clocks, which
+                 of ``scan_clk``                           must all be low, and the scan-enable tree
+                                                           needs time before the next edge
+``scan_clk``     skips two pulses at each ``scan_en``      the next edge then comes 12 ns after the
+                 change                                    last, so a change at 7 ns has 5 ns to
+                                                           settle
+``scan_clk``     runs at 250 MHz at most                   the groups are staggered by 1.0 ns at SS
+                                                           within its period
+``core_rst_n``,  driven like any other input in shift      the synchronized resets are held inactive
+``ring_rst_n``   and capture                               in test mode, and both pins are timed as
+                                                           data inputs with the 1.6 ns input budget
+                                                           of the test modes
+================ ========================================= ==========================================
 
 Power and bumps
 ---------------
@@ -20,52 +191,82 @@ Power and bumps
 The grid and its drop analysis assume one bump array over the block on a
 50 um pitch with VDD and VSS alternating (a checkerboard), so that the bumps
 of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
-The analysis takes that array at its worst alignment to the block. A sparser
-array, or one that puts a single rail's bumps over the macro row, needs a new
-drop analysis. The block's share of the static drop is 3% per rail, and the
-top owner adds the package and top-level drop to it.
+The top connects to the block's VDD and VSS pins on M9 under those pads. The
+analysis takes the array at its worst alignment to the block, found by the
+power grid stage, so the figures hold for any offset of a 50 um checkerboard.
+For ``route-2`` that worst case put the array at 10, 35 um from the block's
+origin, with seven pads per rail (``signoff/fre.bumps.toml``, copied into
+``ir/`` of the views). A sparser array, or one that puts a single rail's
+bumps over the macro row, needs a new drop analysis.
+
+The block's share of the static drop is 3% per rail (21 mV), and the top's
+own drop (package and top grid) adds to it. In ``signoff-1`` the block used:
+
+=================================== ========== ==========
+Case                                VDD        VSS
+=================================== ========== ==========
+1.25 times the functional peak      3.33%      3.08%
+shift, every flop toggling          1.25%      1.11%
+=================================== ========== ==========
+
+The functional case is over the share on both rails and is still open.
+Sign-off's own drop analysis at its workload power (100 mW) gave 2.25%.
+The maps of both modes and both rails go into ``ir/`` of the views.
 
 Link resets
 -----------
 
 Both ends of every command and verdict link must reset with ``core_rst_n``.
-After a core reset a core holds no command credits. It receives four credit
-pulses on each command link once the records have been cleared, about 260
-cycles after the reset ends, and it must be ready for four verdicts on each
+After a core reset a core holds no command credits. The release reaches the
+registers up to four core cycles after the pin rises, the records are then
+cleared one row a cycle (256 rows and two cycles to flush), and each command
+link then returns four credit pulses on four consecutive cycles, about 260
+cycles after the reset ends. The core must be ready for four verdicts on each
 verdict link. Commands in flight at a core reset are dropped without a
 verdict, so the core must forget them too.
 
-Register ring
--------------
+``core_rst_n`` must be held low for at least 32 core cycles and
+``ring_rst_n`` for at least 4 ring cycles, so that the other domain also sees
+each reset.
+
+Register ring and BIST
+----------------------
 
 The ring master addresses an engine by hop count, so the four engines need no
-strap pins. Each node serves one access at a time and answers busy to a
-second one, so the master must retry on a busy status. ``ring_rst_n`` must be
-held for at least 4 ring cycles and ``core_rst_n`` for at least 32 core
-cycles.
+strap pins. A request for the first engine after the master carries hop 0,
+for the next hop 1, and so on. Each node serves one access at a time and
+answers busy (status 1) to a second one, so the master must retry on a busy
+status. An access takes at most eight ring cycles plus one core cycle.
 
-Tester rules
-------------
+A packet is 48 bits: hop in bits 3:0, tag in 7:4, response in 8, write in 9,
+status in 11:10, address in 15:12 and data in 47:16. The sequence below starts
+a BIST run on the first engine and reads its result, with each packet in hex.
 
-============================ ==================================================
-Rule                         Reason
-============================ ==================================================
-``test_mode`` changes only   it selects the clock of every register
-with ``core_clk``,
-``ring_clk`` and
-``scan_clk`` stopped low
-``scan_en`` changes 5.5 to   it also switches the group clocks, which must all
-7 ns after a rising edge of  be low, and the scan-enable tree needs time before
-``scan_clk``                 the next edge
-two ``scan_clk`` pulses are  the next edge then comes 12 ns after the last, so
-skipped at each ``scan_en``  a change at 7 ns has 5 ns to settle
-change
-``scan_clk`` at most 250 MHz the groups are staggered by 1.0 ns within its period
-============================ ==================================================
+==== ================================= ================ ================ ==========================
+Step Access                            Request          Response         Meaning
+==== ================================= ================ ================ ==========================
+1    read ``ID`` (address 0), tag 1    ``000000000010`` ``465245310110`` data 0x46524531, done
+2    write ``CONTROL`` (address 1) = 1 ``000000011220`` ``000000001320`` run started
+3    read ``STATUS`` (address 2)       ``000000002030`` ``000000022130`` 0x2, BIST running
+4    read ``STATUS`` again             ``000000002040`` ``000000032140`` 0x3, running and clearing
+5    read ``STATUS`` again             ``000000002050`` ``0000000c2150`` 0xC, finished and passed
+6    read ``FAIL`` (address 3)         ``000000003060`` ``000000003160`` bit 31 clear, no failure
+7    read ``SIGN0`` (address 8)        ``000000008070`` ``2cbe752c8170`` signature of macro 0
+==== ================================= ================ ================ ==========================
 
-Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
-group, and the chain file of the hand-off lists every flop in order. The
-chains pass through ``SDFH`` flops, which have only an inverted output, so a
-bit is inverted once for every flop that it passes. The chain file gives the
-length of each chain, from which the tester computes the polarity of each
-position. ``scan_out`` is held low while ``test_mode`` is 0.
+A good run takes about 10,500 core cycles (about 10.5 us at 1 GHz), so the
+master can poll ``STATUS`` every few microseconds. Bits 15:8 of ``STATUS``
+flag the macros that failed, and ``FAIL`` then gives the bank and row of the
+first failing read. For a good macro every read folds to zero, because each
+background repeats one nibble, so ``SIGN0`` to ``SIGN7`` all read 0x2CBE752C,
+the signature register stepped 5,120 times from 0xFFFFFFFF. While the core
+is in reset every request is answered with status 2 and its write is
+dropped.
+
+Open points
+-----------
+
+The read-back of ``fre_capture.sdc`` warns three times that the
+``set_max_delay`` from ``scan_en`` names ``u_select_inv/A`` of each shift
+mux, which is no timing endpoint, so that bound is not applied as written.
+The report of ``make views`` lists these warnings without failing.
