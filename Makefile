@@ -328,13 +328,19 @@ hold-classes-fault:
 # Full sign-off from the sources: every stage, the hand-off views, the
 # project's own checks and the sign-off command in every mode and corner.
 # Each step runs even when an earlier one fails, and any failure fails the
-# target.
+# target. Our own checks run one after another on two threads each, beside
+# the sign-off command, and their output goes to build/signoff/own_checks.log.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+OWN_CHECKS = ir-final views views-ir scan-sim-final reset-sim reset-sim-final check-clocks check-cells hold-classes
 signoff: $(BUILD_DIR)/6_final.odb
-	@status=0; \
-	for step in views scan-sim-final reset-sim check-clocks check-cells ir-final; do \
-	  $(MAKE) $$step || { echo "signoff: make $$step failed"; status=1; }; \
-	done; \
+	@mkdir -p build/signoff; \
+	( status=0; \
+	  for step in $(OWN_CHECKS); do \
+	    $(MAKE) $$step || { echo "signoff: make $$step failed"; status=1; }; \
+	  done; exit $$status ) > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	status=0; \
 	signoff run signoff/fre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fre || status=1; \
+	wait $$own || { status=1; grep "^signoff: make" build/signoff/own_checks.log; }; \
+	echo "own checks: build/signoff/own_checks.log"; \
 	exit $$status
