@@ -89,3 +89,18 @@ max = 12
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 53% utilization of the measured cell, tap and
+# macro area (19,875 um2) gives a core of 37,501 um2; with the die 1.4 times
+# as wide as it is tall and 1.08 um from die to core on each side, the die is
+# about 231.7 x 165.5 um. The bounds leave room for row and site snapping.
+[[goal]]
+figure = "die_area_um2"
+min = 38100
+max = 38600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41
