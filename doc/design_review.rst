@@ -175,10 +175,14 @@ Second review
      - serious
      - Two ``scan_clk`` pulses are skipped at each change, so the next edge
        is at 12 ns.
-     - Tester rule in the integration notes; capture-mode timing of
-       ``scan_en``. The scan shift simulation (``scan-sim-1``) passes with two
-       pulses skipped, but its one-pulse variant also passes because the
-       model has no scan-enable wire delay, so it does not show this case.
+     - Capture-mode timing of ``scan_en`` covers it: its budget, the 4 ns
+       period less the 1.6 ns input delay, is 2.4 ns, stricter than the
+       5 ns that the two-pulse window leaves, and the worst ``scan_en`` to
+       scan-enable path meets it by 0.145 ns at SS (``signoff-1``). The
+       tester rule is in the integration notes. The scan shift simulation
+       (``scan-sim-1``) passes with two pulses skipped, but its one-pulse
+       variant also passes because the model has no scan-enable wire delay,
+       so it does not show this case.
    * - S4
      - Separate 50 um grids per rail doubled the bumps that a 50 um array
        gives.

@@ -17,6 +17,10 @@ scan-sim-1 b5ce90b placement    n/a      n/a      n/a        n/a      n/a   n/a 
 signoff-0  b5ce90b sign-off     -14.2    -26.2    -2981      0        254   n/a        n/a
 route-2    49523be routing      -16.4    -17.6    +14.3      0        0     8,474      57,792
 signoff-1  49523be sign-off     -16.4    -17.6    -30.4      0        0     8,474      57,792
+ir-final-1 8d8078c own drop      n/a      n/a      n/a        n/a      n/a   n/a        n/a
+mutants-2  076e771 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+pass-3     8866a78 placement    +33.9    0        +13.8      0        n/a   7,791      50,663
+pass-3     8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
 ========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -25,3 +29,10 @@ signoff-0 is the shift-mode miss that the exception list had left open, and
 its DRC count is the M4 markers at the macro edges. ``runs/signoff.csv`` is
 written by ``signoff run --record`` from signoff-1; signoff-1b, the same
 command with ``signoff/pending`` in place, ends in SIGNOFF OPEN.
+
+From pass-3 on, every repair and every stage's timing carries the sign-off
+derates, so its WNS figures are derated where the earlier rows are not.
+pass-3's hold is the FF figure after the clock stage's repair. ir-final-1
+ran the own drop check on route-2 (3.07% VDD, 3.46% VSS at 1.25 times the
+functional peak; 1.47% and 1.31% in shift), and mutants-2 the bench,
+coverage and mutants after the test-mode pause (29 of 30).
