@@ -298,6 +298,9 @@ def report(args):
             + ", ".join(f"{case} {net} {mv:.2f} mV" for (case, net), mv in full_scale.items()))
         say("Worst mV is the solver's worst node of the rail. The cell terminal is the worst "
             "cell supply pin of the voltage file.")
+        say("The floor cases solve the same session with every cell and macro at about 1e-15 W. "
+            "Their drop is not caused by the powers that this check sets, and it is not subtracted "
+            "from the verdict.")
         if len([r for r in rows if r[0] in ("func", "shift")]) != 4:
             sys.exit("ir_final: not every mode and rail was solved")
     except SystemExit as stop:

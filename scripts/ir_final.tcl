@@ -128,4 +128,10 @@ if {$mode eq "func"} {
 } else {
   solve_case shift 1.0 [expr {$::env(IR_SHIFT_MACRO_MW) * 1e-3}]
 }
+
+# zero load
+# With every cell and macro at 1e-15 W the solver still reports several mV,
+# which halve when the supply is set to 1.4 V. That floor sits inside every
+# case above, so it is solved and reported beside them.
+solve_case ${mode}_floor 1e-12 1e-15
 puts "IR DONE $mode"
