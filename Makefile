@@ -57,6 +57,8 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/route.tcl
 eco: $(BUILD_DIR)/6_eco.odb
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco.log flow/eco.tcl
+	ECO_PASS=capture $(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_capture.log flow/eco.tcl
+	ECO_PASS=shift $(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_shift.log flow/eco.tcl
 	scripts/eco_route.sh
 
 finish: $(BUILD_DIR)/6_final.odb

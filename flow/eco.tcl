@@ -20,10 +20,26 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
-read_database $build_dir/6_route.odb
+# passes
+# The first pass repairs under the flow constraints. The tester drives the
+# ports against scan_clk in capture and shift, where the flops clock later
+# than in functional mode, so a pass with each of those constraints then
+# mends hold alone, on the first pass's database.
+set eco_pass func
+if {[info exists ::env(ECO_PASS)]} {
+  set eco_pass $::env(ECO_PASS)
+}
+if {$eco_pass eq "func"} {
+  read_database $build_dir/6_route.odb
+  set sdc_file [file join $flow_dir sdc fre_flow.sdc]
+  set repair_report $build_dir/reports/6_eco_repair.rpt
+} else {
+  read_database $build_dir/6_eco_placed.odb
+  set sdc_file [file join $flow_dir sdc fre_$eco_pass.sdc]
+  set repair_report $build_dir/reports/6_eco_repair_$eco_pass.rpt
+}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-set sdc_file [file join $flow_dir sdc fre_flow.sdc]
 if {[info exists ::env(FRE_SDC)]} {
   set sdc_file $::env(FRE_SDC)
 }
@@ -113,42 +129,135 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
-repair_design -slew_margin 10 -cap_margin 10
-
-# slow clock edges
-# Leaf nets spread over a bank's BIST flops or the ring flops gave clock-pin
-# slews up to 78 ps at TT on the first routed trial, where 60 ps is allowed.
-# Those slews are set by the wire and lie about 6 ps below SS, so the loads
-# of each leaf net above 60 ps at SS move behind a buffer of their own,
-# placed at their centre.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set slow_clocks [slow_clock_pins 60.0]
-set slew_buffers 0
 set slow_pins 0
-dict for {net_name loads} $slow_clocks {
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lappend pins [sta_pin $iterm]
-    lassign [$iterm getAvgXY] - x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+set slew_buffers 0
+set dbu_eco [[ord::get_db_tech] getDbUnitsPerMicron]
+if {$eco_pass eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # slow data nets
+  # repair_design sees no wires here (EST-0027), so it misses nets that the
+  # detailed route made long. On pass-3 an AO21x1 in the west band drove eight
+  # loads 60 um away at 421 ps. Every data net with a pin above 90% of its
+  # slew limit at SS on the extracted wires gets a BUFx4 at its driver.
+  set slow_nets {}
+  set_max_transition 288 [current_design]
+  tee -variable slew_text -quiet {report_check_types -max_slew -violators}
+  foreach line [split $slew_text \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[$driver_inst isDoNotTouch] || [regexp {^(clkbuf|clkload|delaybuf)} [$driver_inst getName]]} {
+      continue
+    }
+    dict set slow_nets [$db_net getName] [list $db_net $driver_inst]
   }
-  set count [llength $loads]
-  incr slow_pins $count
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-    -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
-  # insert_buffer may add a number to the names it is given
-  [[[[lindex $loads 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
-  incr slew_buffers
+  set data_buffers 0
+  dict for {net_name entry} $slow_nets {
+    lassign $entry db_net driver_inst
+    set pins {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [sta_pin $iterm]
+      }
+    }
+    lassign [$driver_inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -location [list [expr {$x / double($dbu_eco)}] [expr {$y / double($dbu_eco)}]] \
+      -buffer_name slewbuf_$data_buffers -net_name slewnet_$data_buffers
+    puts "slow data net $net_name: [llength $pins] loads behind slewbuf_$data_buffers"
+    incr data_buffers
+  }
+  puts "slow data nets: $data_buffers buffered"
+  set_max_transition 320 [current_design]
+
+  # slow clock edges
+  # Leaf nets spread over a bank's BIST flops or the ring flops gave clock-pin
+  # slews up to 78 ps at TT on the first routed trial, where 60 ps is allowed.
+  # Those slews are set by the wire and lie about 6 ps below SS, so the loads
+  # of each leaf net above 60 ps at SS move behind a buffer of their own,
+  # placed at their centre.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set slow_clocks [slow_clock_pins 60.0]
+  set slew_buffers 0
+  set slow_pins 0
+  dict for {net_name loads} $slow_clocks {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lappend pins [sta_pin $iterm]
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    incr slow_pins $count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+    # insert_buffer may add a number to the names it is given
+    [[[[lindex $loads 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
+    incr slew_buffers
+  }
+  puts "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
+  repair_timing -setup -skip_last_gasp -max_utilization 75
 }
-puts "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
-repair_timing -setup -skip_last_gasp -max_utilization 75
 # A few ps of hold margin cover the block's use in a flat top-level
 # analysis and the wires that the incremental route changes.
-repair_timing -hold -hold_margin 8 -max_utilization 75
+set hold_margin 8
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 75} message]} {
+  puts "hold repair stopped: $message"
+}
+
+# endpoints left
+# repair_timing can stop on a driver it cannot buffer (RSZ-3009 in shift
+# mode on pass-3) or leave a few endpoints (RSZ-0064). Each endpoint still
+# under the margin gets a delay cell at its own pin, for up to three rounds.
+set delay_cells 0
+set delay_failures 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend short $pin
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach pin $short {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+                  -location [list [expr {$x / double($dbu_eco)}] [expr {$y / double($dbu_eco)}]] \
+                  -buffer_name holdfix_$delay_cells -net_name holdnet_$delay_cells} message]} {
+      puts "no delay cell at [get_full_name $pin]: $message"
+      incr delay_failures
+    } else {
+      incr delay_cells
+    }
+  }
+  puts "hold round $round: [llength $short] endpoints under $hold_margin ps get a delay cell"
+}
+puts "delay cells at endpoints: $delay_cells, $delay_failures failed"
 step_done "repair"
 
 # Only new and resized cells move: the others are locked while the placer
@@ -216,18 +325,19 @@ step_done "write database"
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl),
 # because a second detailed_route in one session routes every net again.
-set report [open $build_dir/reports/6_eco_repair.rpt w]
-puts $report "ECO repair on the routed database, extracted parasitics, 5% derates"
+set report [open $repair_report w]
+puts $report "ECO pass $eco_pass ([file tail $sdc_file]) on the routed database, extracted parasitics, 5% derates"
 puts $report ""
 puts $report "before"
 puts $report $summary_before
 puts $report ""
 puts $report "$added cells added, $changed resized or moved, $removed removed, $rerouted nets to route again"
 puts $report "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
+puts $report "delay cells at endpoints under the $hold_margin ps hold margin: $delay_cells, $delay_failures failed"
 puts $report ""
 foreach entry $step_times {
   puts $report [format "%-28s %6d s" {*}$entry]
 }
 puts $report [format "%-28s %6d s" total [expr {[clock seconds] - $run_start}]]
 close $report
-puts [read [open $build_dir/reports/6_eco_repair.rpt]]
+puts [read [open $repair_report]]

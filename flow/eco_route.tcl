@@ -101,9 +101,13 @@ foreach corner {ss ff} {
 }
 
 set report [open $build_dir/reports/6_eco.rpt w]
-set handle [open $build_dir/reports/6_eco_repair.rpt]
-puts $report [string trim [read $handle]]
-close $handle
+foreach pass {func capture shift} {
+  set name $build_dir/reports/6_eco_repair[expr {$pass eq "func" ? "" : "_$pass"}].rpt
+  set handle [open $name]
+  puts $report [string trim [read $handle]]
+  puts $report ""
+  close $handle
+}
 puts $report ""
 puts $report "after the incremental route"
 foreach corner {ss ff} {

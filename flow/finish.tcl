@@ -19,7 +19,29 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 
+# The repairs mark the clock trees do-not-touch, and global_connect leaves
+# such cells off the supply nets (1,864 tree cells on pass-3), so the marks
+# are cleared first.
+set untouched 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr untouched
+  }
+}
+puts "do-not-touch cleared on $untouched cells"
 global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins on no supply net after global_connect"
+}
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
