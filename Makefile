@@ -11,6 +11,11 @@ RTL = $(shell cat flow/rtl_files.txt 2>/dev/null)
 # the flow reads only its own constraints, the mode files are for sign-off
 SDC = flow/sdc/fre_flow.sdc flow/sdc/fre_common.sdc flow/sdc/fre_links.sdc
 
+# A stage that fails leaves no output behind, so the next make runs it again
+# (a grid stage that wrote its database and then failed on the bump list was
+# skipped by the rerun).
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
 
 all: place

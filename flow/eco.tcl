@@ -48,12 +48,15 @@ set_propagated_clock [all_clocks]
 
 # derates as at sign-off
 # The macro has only a typical view, so it gets twice the cell derate.
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+proc sign_off_derates {} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+}
+sign_off_derates
 
 # One rule set serves both corners.
 foreach corner {ss ff} {
@@ -63,6 +66,42 @@ foreach corner {ss ff} {
 # clock pins above a slew at SS, by net
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# flops below a clock net, through tree buffers and clock gates
+proc leaf_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $cell]} {
+      lappend flops $iterm
+    } elseif {[regexp {^(BUF|ICG)} $cell]} {
+      set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend flops {*}[leaf_flops [$output getNet]]
+      }
+    }
+  }
+  return $flops
+}
+
+# late rising arrival of a clock at its own pin, in ps
+proc clock_arrival {pin clock} {
+  tee -variable text -quiet [list report_arrival -scene ss $pin]
+  set best ""
+  foreach {- late} [regexp -all -inline "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text] {
+    if {$best eq "" || $late < $best} {
+      set best $late
+    }
+  }
+  if {$best eq ""} {
+    error "no rising $clock arrival at [get_full_name $pin]"
+  }
+  return $best
 }
 
 proc slow_clock_pins {limit} {
@@ -132,6 +171,8 @@ unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 set slow_pins 0
 set slew_buffers 0
 set dbu_eco [[ord::get_db_tech] getDbUnitsPerMicron]
+set skew_note "core clock skew: not trimmed in this pass"
+set retapped_nets {}
 if {$eco_pass eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
 
@@ -184,6 +225,121 @@ if {$eco_pass eq "func"} {
   }
   puts "slow data nets: $data_buffers buffered"
   set_max_transition 320 [current_design]
+
+  # core clock skew
+  # The clock stage's leaf-slew buffers hang below a leaf net, so their
+  # loads arrive one stage after the rest of the tree. On the clock-stage
+  # database they are the latest 0.1% of the core flops, 35 to 40 ps behind
+  # the bulk, and route-3 ended 3 ps over the 80 ps skew limit. Each such
+  # buffer moves up the branch of its leaf driver, to the net that gives its
+  # loads about the arrival of the driver's own loads. Loads still more than
+  # 70 ps before the latest of the others (nominal SS delays, as the clock
+  # check measures) then get a buffer of their own at their centre. The hold
+  # repair below sees both.
+  unset_timing_derate
+  set core_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clocking\.g_group\[\d\]\.u_group_mux\.u_mux$} [string map {\\ ""} [$inst getName]]]} {
+      lappend core_flops {*}[leaf_flops [[$inst findITerm Y] getNet]]
+    }
+  }
+  set core_set {}
+  foreach iterm $core_flops {
+    dict set core_set $iterm 1
+  }
+  set retaps {}
+  set retapped_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_slew_* [$inst getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set leaf_net [[$inst findITerm A] getNet]
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set loads [leaf_flops [[$inst findITerm Y] getNet]]
+    if {![string match BUF* [[$leaf_driver getMaster] getName]] || ![llength $loads]
+        || ![dict exists $core_set [lindex $loads 0]]} {
+      continue
+    }
+    # The buffers sit among their loads, often 50 to 80 um from the leaf
+    # driver, so the tap is chosen up the driver's branch by the arrival it
+    # would give, with 0.3 ps a um of wire to the buffer, against the leaf
+    # driver's own output.
+    set input_time [clock_arrival [sta_pin [$inst findITerm A]] core_clk]
+    set buffer_delay [expr {[clock_arrival [sta_pin [$inst findITerm Y]] core_clk] - $input_time}]
+    set target [clock_arrival [sta_pin [$leaf_driver findITerm Y]] core_clk]
+    lassign [$inst getLocation] x y
+    set best [list [expr {abs($input_time + $buffer_delay - $target)}] $leaf_net]
+    set driver $leaf_driver
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set source [$net getFirstOutput]
+      if {$source eq "NULL"} {
+        break
+      }
+      lassign [[$source getInst] getLocation] source_x source_y
+      set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu_eco)}]
+      set predicted [expr {[clock_arrival [sta_pin $source] core_clk] + 0.3 * $distance + $buffer_delay}]
+      if {abs($predicted - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($predicted - $target)}] $net]
+      }
+      set driver [$source getInst]
+    }
+    if {[lindex $best 1] eq $leaf_net} {
+      continue
+    }
+    lappend retaps [list $inst $leaf_net [lindex $best 1]]
+    foreach iterm $loads {
+      dict set retapped_flops $iterm 1
+    }
+  }
+  set core_times [lmap iterm $core_flops {clock_arrival [sta_pin $iterm] core_clk}]
+  set skew_before [expr {[tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]}]
+  set others {}
+  foreach iterm $core_flops time $core_times {
+    if {![dict exists $retapped_flops $iterm]} {
+      lappend others $time
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$others]
+  set skew_others [expr {$latest - [tcl::mathfunc::min {*}$others]}]
+  set early {}
+  foreach iterm $core_flops time $core_times {
+    if {![dict exists $retapped_flops $iterm] && $latest - $time > 70.0} {
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  set trim_buffers 0
+  set trim_pins 0
+  dict for {net_name loads} $early {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lappend pins [sta_pin $iterm]
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    incr trim_pins $count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu_eco}] [expr {$sum_y / $count / $dbu_eco}]] \
+      -buffer_name clkbuf_skew_$trim_buffers -net_name clknet_skew_$trim_buffers
+    [[[[lindex $loads 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
+    incr trim_buffers
+  }
+  foreach entry $retaps {
+    lassign $entry inst leaf_net parent_net
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $parent_net
+    lappend retapped_nets $leaf_net $parent_net
+  }
+  set skew_note [format "core clock skew: %.1f ps at SS, %.1f ps without the %d flops behind %d retapped slew buffers;\
+    %d flops over 70 ps early, %d buffers" $skew_before $skew_others [dict size $retapped_flops] [llength $retaps] \
+    $trim_pins $trim_buffers]
+  puts $skew_note
+  sign_off_derates
 
   # slow clock edges
   # Leaf nets spread over a bank's BIST flops or the ring flops gave clock-pin
@@ -302,6 +458,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $retapped_nets {
+  dict set touched [$net getName] $net
+}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -333,6 +492,7 @@ puts $report $summary_before
 puts $report ""
 puts $report "$added cells added, $changed resized or moved, $removed removed, $rerouted nets to route again"
 puts $report "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
+puts $report $skew_note
 puts $report "delay cells at endpoints under the $hold_margin ps hold margin: $delay_cells, $delay_failures failed"
 puts $report ""
 foreach entry $step_times {

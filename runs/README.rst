@@ -21,6 +21,8 @@ ir-final-1 8d8078c own drop      n/a      n/a      n/a        n/a      n/a   n/a
 mutants-2  076e771 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
 pass-3     8866a78 placement    +33.9    0        +13.8      0        n/a   7,791      50,663
 pass-3     8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
+route-3    f106a78 routing      +6.9     0        +8.7       0        0     8,798      63,540
+signoff-2  f106a78 sign-off     met      0        -26.0      0        0     8,798      63,540
 ========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
