@@ -75,5 +75,9 @@ exec $::env(PYTHON_EXE) [file join $flow_dir .. scripts def2gds.py] \
 # picture
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -resolution 0.1 $build_dir/reports/final.png
+set hide_supplies {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -resolution 0.1 {*}$hide_supplies $build_dir/reports/final_signal.png
+save_image -resolution 0.1 {*}$hide_supplies -display_option {Nets/Signal false} \
+  $build_dir/reports/final_clock.png
 
 puts "final views written in [expr {[clock seconds] - $run_start}] s"
