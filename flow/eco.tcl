@@ -145,6 +145,29 @@ proc slack_summary {} {
   lappend lines "clock pins over 60 ps at SS: $clock_pins"
   return [join $lines \n]
 }
+# shift timing
+# Every ICGx1 has its SE pin on test_mode or scan_en, which the shift
+# constraints hold at 1, and the timer then times the registers behind the
+# gates against the wrong edge. A first trial of this pass saw hold misses of
+# 800 ps and put 1,130 cells on ENA, SRAM and D pins. Holding the clock mux
+# selects and the flops' SE pins in place of the two ports, as the clock
+# check does, did not remove those misses (-810 ps, TNS -524 ns against
+# -230 ns), so the shift pass skips repair_timing and mends SI pins only,
+# with delay cells.
+if {$eco_pass eq "shift"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_case_analysis 1 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/B2 u_clocking.u_ring_mux.u_mux/B2}]
+  set_case_analysis 0 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/A2 u_clocking.u_ring_mux.u_mux/A2}]
+  set_case_analysis 1 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/B2}]
+  set_case_analysis 0 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/A2}]
+  set scan_enables {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend scan_enables [sta_pin [$inst findITerm SE]]
+    }
+  }
+  set_case_analysis 1 $scan_enables
+}
 set summary_before [slack_summary]
 puts $summary_before
 step_done "timing before"
@@ -331,8 +354,15 @@ if {$eco_pass eq "func"} {
   foreach entry $retaps {
     lassign $entry inst leaf_net parent_net
     set input [$inst findITerm A]
+    set marks [lmap object [list $inst $leaf_net $parent_net] {$object isDoNotTouch}]
+    foreach object [list $inst $leaf_net $parent_net] {
+      $object setDoNotTouch 0
+    }
     $input disconnect
     $input connect $parent_net
+    foreach object [list $inst $leaf_net $parent_net] mark $marks {
+      $object setDoNotTouch $mark
+    }
     lappend retapped_nets $leaf_net $parent_net
   }
   set skew_note [format "core clock skew: %.1f ps at SS, %.1f ps without the %d flops behind %d retapped slew buffers;\
@@ -376,7 +406,7 @@ if {$eco_pass eq "func"} {
 # A few ps of hold margin cover the block's use in a flat top-level
 # analysis and the wires that the incremental route changes.
 set hold_margin 8
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 75} message]} {
+if {$eco_pass ne "shift" && [catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 75} message]} {
   puts "hold repair stopped: $message"
 }
 
@@ -388,10 +418,10 @@ set delay_cells 0
 set delay_failures 0
 for {set round 0} {$round < 3} {incr round} {
   set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
+    if {[get_property $pin is_port] || ($eco_pass eq "shift" && [get_property $pin lib_pin_name] ne "SI")} {
       continue
     }
     lappend short $pin
