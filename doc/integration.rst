@@ -5,8 +5,9 @@ These notes are for the DPU top owner who places four ``fre`` blocks, one per
 core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
-Unless a figure says otherwise, it comes from the ``route-2`` database
-(run records ``route-2`` and ``signoff-1``). The tables of clock arrivals and
+Unless a figure says otherwise, it comes from the ``route-4`` routes without
+their ECO, as signed off in ``signoff-3`` (run records ``route-4`` and
+``signoff-3``). The tables of clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -86,16 +87,16 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. On ``route-2`` the
-worst difference was 0.01 ps at every corner, for example:
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-3`` the
+worst difference over the 108 arcs was 0.1 ps, for example:
 
 ====== ================ ======================= ========== ==========
 Corner Port             Arc                     Block (ps) Model (ps)
 ====== ================ ======================= ========== ==========
-ss     ``cmd0_valid``   setup                   -234.9     -234.9
-ss     ``cmd0_valid``   hold                    295.0      295.0
-ss     ``vrd0_valid``   clock to output, rise   645.2      645.2
-ff     ``vrd0_valid``   clock to output, rise   375.1      375.1
+ss     ``cmd0_valid``   setup                   -178.3     -178.3
+ss     ``cmd0_valid``   hold                    240.2      240.2
+ss     ``vrd0_valid``   clock to output, rise   559.1      559.1
+ff     ``vrd0_valid``   clock to output, rise   321.8      321.8
 ====== ================ ======================= ========== ==========
 
 Clock insertion
@@ -103,30 +104,31 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` on the ``route-2`` database. The SRAM clock pins are left
+from ``make views`` in ``signoff-3``. The SRAM clock pins are left
 out, because the tree clocks them 40 to 80 ps ahead of their flops by design.
 
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 Clock    Mode    Group SS min SS mean SS max TT min TT mean TT max FF min FF mean FF max
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
-core_clk func    0        416     441    481    314     331    359    255     268    291
-core_clk func    1        430     448    471    322     335    352    260     270    287
-core_clk func    2        424     450    479    320     338    358    259     274    289
-core_clk func    3        429     438    454    322     329    346    260     267    286
-ring_clk func    ring     223     230    245    177     183    197    148     154    166
-scan_clk shift   0        367     392    432    277     294    322    225     238    260
-scan_clk shift   1       1347    1364   1388    911     924    942    672     683    699
-scan_clk shift   2       2370    2396   2425   1588    1606   1626   1160    1175   1191
-scan_clk shift   3       3319    3328   3345   2203    2210   2227   1594    1601   1620
-scan_clk shift   ring    1343    1349   1365    897     903    916    653     659    671
-scan_clk capture 0        367     392    432    277     294    322    225     238    260
-scan_clk capture 1        363     381    404    268     281    299    213     224    240
-scan_clk capture 2        406     432    460    304     322    342    244     259    275
-scan_clk capture 3        366     375    392    273     280    297    218     226    244
-scan_clk capture ring     360     366    381    254     260    273    194     200    212
+core_clk func    0        362     384    400    273     288    300    220     233    244
+core_clk func    1        387     405    445    291     303    339    234     245    277
+core_clk func    2        373     392    436    280     293    328    227     237    266
+core_clk func    3        364     389    405    272     291    303    219     235    247
+ring_clk func    ring     193     202    242    150     157    188    124     130    156
+scan_clk shift   0        312     335    351    236     251    263    190     203    214
+scan_clk shift   1       1370    1388   1428    930     942    978    687     698    730
+scan_clk shift   2       2325    2344   2388   1552    1565   1600   1131    1141   1170
+scan_clk shift   3       3299    3324   3340   2186    2205   2217   1581    1596   1608
+scan_clk shift   ring    1376    1384   1424    917     924    955    666     673    698
+scan_clk capture 0        312     335    351    236     251    263    190     203    214
+scan_clk capture 1        386     404    443    286     298    334    227     238    271
+scan_clk capture 2        356     374    418    265     278    313    214     224    252
+scan_clk capture 3        346     371    387    257     276    288    205     221    233
+scan_clk capture ring     391     400    440    273     280    311    207     213    239
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 
-The spread of ``core_clk`` over all four groups is 65 ps at SS.
+The spread of ``core_clk`` over all four groups is 83 ps at SS, over the
+80 ps target (see the README's open items).
 ``scripts/check_clocks.tcl`` measures the same trees with the ``BUFx4``
 driver of the mode constraints on the clock port, which adds about 10 ps to
 every SS arrival.
@@ -143,9 +145,9 @@ from one group to the next, from the same run, are:
 ====== ====================== ====================== ======================
 Corner Group 0 to 1 (ps)      Group 1 to 2 (ps)      Group 2 to 3 (ps)
 ====== ====================== ====================== ======================
-SS     972                    1032                   932
-TT     630                    682                    604
-FF     445                    492                    426
+SS     1054                   955                    980
+TT     692                    623                    640
+FF     495                    444                    455
 ====== ====================== ====================== ======================
 
 The delay line is made of kit cells, so its taps are 1.0 ns apart at SS
@@ -157,7 +159,7 @@ the check of the views holds the SS offsets to 1000 +- 100 ps.
 Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
 group, and the chain file lists every flop in order. The check of the views
 requires sixteen chains whose ports exist in the netlist, whose lengths add up
-to the 9,609 scan flops of ``route-2``, and whose every flop sits in the clock
+to the 9,609 scan flops of ``route-4``, and whose every flop sits in the clock
 tree of its chain's group. The chains pass through ``SDFH`` flops, which have
 only an inverted output, so a bit is inverted once for every flop that it
 passes. The tester computes the polarity of each position from the chain
@@ -194,23 +196,25 @@ of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
 The top connects to the block's VDD and VSS pins on M9 under those pads. The
 analysis takes the array at its worst alignment to the block, found by the
 power grid stage, so the figures hold for any offset of a 50 um checkerboard.
-For ``route-2`` that worst case put the array at 10, 35 um from the block's
-origin, with seven pads per rail (``signoff/fre.bumps.toml``, copied into
+For ``route-4`` that worst case put the array at 40, 40 um from the block's
+origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 ``ir/`` of the views). A sparser array, or one that puts a single rail's
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-1`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-3`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS
 =================================== ========== ==========
-1.25 times the functional peak      3.33%      3.08%
-shift, every flop toggling          1.25%      1.11%
+sign-off's workload, 99.3 mW        2.13%      2.31%
+1.25 times the functional peak      3.34%      3.59%
+shift, every flop toggling          1.42%      1.30%
 =================================== ========== ==========
 
-The functional case is over the share on both rails and is still open.
-Sign-off's own drop analysis at its workload power (100 mW) gave 2.25%.
+The first row is sign-off's ``ir``, the others the project's own check, whose
+solver reports 1.31% and 1.37% with no load at all. The functional case is
+over the share on both rails and is still open.
 The maps of both modes and both rails go into ``ir/`` of the views.
 
 Link resets

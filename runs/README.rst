@@ -23,14 +23,18 @@ pass-3     8866a78 placement    +33.9    0        +13.8      0        n/a   7,79
 pass-3     8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
 route-3    f106a78 routing      +6.9     0        +8.7       0        0     8,798      63,540
 signoff-2  f106a78 sign-off     met      0        -26.0      0        0     8,798      63,540
+restitch-1 c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
+route-4    0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
+signoff-3  0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
 ========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
 worst figures over every mode and corner from ``signoff run``; the hold of
 signoff-0 is the shift-mode miss that the exception list had left open, and
 its DRC count is the M4 markers at the macro edges. ``runs/signoff.csv`` is
-written by ``signoff run --record`` from signoff-1; signoff-1b, the same
-command with ``signoff/pending`` in place, ends in SIGNOFF OPEN.
+written by ``signoff run --record`` from signoff-3. signoff-1b, the
+command of signoff-1 with ``signoff/pending`` in place, ended in SIGNOFF
+OPEN.
 
 From pass-3 on, every repair and every stage's timing carries the sign-off
 derates, so its WNS figures are derated where the earlier rows are not.
@@ -38,3 +42,10 @@ pass-3's hold is the FF figure after the clock stage's repair. ir-final-1
 ran the own drop check on route-2 (3.07% VDD, 3.46% VSS at 1.25 times the
 functional peak; 1.47% and 1.31% in shift), and mutants-2 the bench,
 coverage and mutants after the test-mode pause (29 of 30).
+
+route-3 and route-4 are the same build from the same commits, route-4 from
+an empty build folder on a new machine; route-4 adds the ECO passes, whose
+incremental route did not finish in its session. signoff-2 read no sign-off
+setup figure into its record, only that setup passed. signoff-3 signs off
+route-4's routes without the ECO, and its hold column is the capture-mode
+miss at SS.

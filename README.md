@@ -10,24 +10,24 @@ every flop is on one of sixteen scan chains in four staggered shift-clock
 groups. The block is one flat level, `fre`, in ASAP7 at 1.0 GHz at the SS
 corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
-![Placed fre at the fixed outline](runs/pass-3/place.png)
+![Routed fre without its supply nets](runs/route-4/final_signal.png)
 
-The picture is the placement of pass-3 at the fixed outline (231.768 x
-165.510 um): the row of eight SRAMs across the middle with their facing
-pairs and channels, the west band with the command ports and arbiters, the
-east band with the verdict buffers, the command pins on the west edge, the
-verdict pins on the east, the ring on the north and the scan ports at the
-south. The routed layout of the first full pass is `doc/layout.png`.
+The picture is the routed block of `route-4` at the fixed outline (231.768
+x 165.510 um) with the supply nets hidden: the row of eight SRAMs across the
+middle with the M4 and M5 wiring of the channels between the macro pairs,
+the cell bands north and south of the row, the command pins on the west
+edge, the verdict pins on the east, the ring on the north and the scan ports
+on the south. The clock nets alone are in `runs/route-4/final_clock.png`.
 
-The block is not signed off. The first full pass (run `route-2`, at an
-earlier outline of 227.556 x 162.540 um) was signed off in every mode at SS,
-TT and FF (run `signoff-1`): 27 checks pass and it ends in SIGNOFF OPEN on
-slack, clocks and electrical, whose failing items are listed in
-`signoff/pending` with their figures. The third pass (`pass-3`) carries the
-fixes for those items and has reached the clock trees at the fixed outline;
-it has not been routed yet, so every routed and sign-off figure below is
-still that of `route-2` and `signoff-1` (commit 49523be for the RTL, c9631f9
-for the flow).
+The block is not signed off. Its latest sign-off, `signoff-3` on the
+`route-4` routes without their ECO (RTL 49523be, flow of commit 0159289),
+ends in SIGNOFF OPEN: hold in capture and shift at the ports, one
+slow data net and the project's own drop at 1.25 times the functional peak
+are open, each in `signoff/pending` with its figure. Setup passes in every
+mode and corner. The ECO stage written for those items (`make eco`)
+completed its three repair passes on `route-4`, but its incremental
+detailed route was still running when this session's results were
+committed, so no ECO'd database has been signed off.
 
 ## RTL freeze
 
@@ -38,29 +38,33 @@ review or a failing test, written in its commit.
 
 ## Targets and results
 
+Figures of the routed block come from `route-4` and `signoff-3` (RTL
+49523be, flow of commit 0159289) unless the row names another run.
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-1` (bench `+test=workload +seed=1`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-1` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-1` |
-| Setup at SS, every mode, extracted, 5% OCV | met | -16.4 ps on 2 endpoints (func, mbist) | `signoff-1` |
-| Hold at SS, TT and FF, every mode | met | -30.4 ps worst (shift, reset input), -7.7 ps (func FF, 36 endpoints) | `signoff-1` |
-| Clock-pin slew at TT | 60 ps | 74.6 ps on 17 pins | `signoff-1` |
-| Core-clock skew at SS | 80 ps | 64.9 ps | `signoff-1` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 64.9, 40.9, 54.4, 25.3 ps | `signoff-1` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 973, 1032, 932 ps; ring flops -14.6 ps from group 1 | `signoff-1` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 12.2% | `signoff-1` (`make check-cells`) |
-| Hold buffers | under 8% of cell area | 3.42% | `signoff-1` (`make check-cells`) |
-| Utilization, aspect | 53%, 1.4 | 55.0%, 1.400 (227.556 x 162.540 um) routed; 52.9%, 1.4003 (231.768 x 165.510 um) after the clock stage | `signoff-1` (`make check-cells`); `pass-3` |
-| Static IR drop, sign-off workload | 3% per rail | 2.25% | `signoff-1` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 3.07% VDD, 3.46% VSS (own check, measured activity) | `ir-final-1` on `route-2`, commit 8d8078c |
-| Static IR drop, shift | 3% per rail | 1.47% VDD, 1.31% VSS (own check, all chains toggling) | `ir-final-1` on `route-2`, commit 8d8078c |
-| DRC, LVS, routing | clean | 0 markers, LVS traced, 0 router violations | `signoff-1` |
-| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `route-2`, `signoff-1` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none on the RTL (5 planted faults caught, in CI) and on the routed netlist of `route-2` (3 caught) | `make reset-sim`, `make reset-sim-final`, commit 7d31fae |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `mutants-2`, commit 076e771 |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff-1` |
-| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 57,303 after it (1,864 tree cells, 4,773 hold buffers); 57,792 routed in `route-2` | `pass-3`, `signoff-1` |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-3` (bench `+test=workload +seed=1`) |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-3` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-3` |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +8.0 ps (func, SS) | `signoff-3` |
+| Hold, every mode, SS, TT and FF | met | func and mbist met (+8.7 ps at FF); capture -26.0 ps at SS on 25 endpoints and -3.5 ps at TT on 2, shift -4.0 ps at FF on 2, all from input ports | `signoff-3` |
+| Clock-pin slew at TT | 60 ps | met | `signoff-3` |
+| Data slew at SS | 320 ps (Liberty) | 421 ps on 9 pins of one net, `_35233_` | `signoff-3` |
+| Core-clock skew at SS | 80 ps | 83.1 ps (367.7 to 450.8 ps) | `signoff-3` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 38.8, 57.8, 62.5, 41.6 ps | `signoff-3` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1054.3, 955.3, 980.2 ps; ring flops -3.7 ps from group 1 | `signoff-3` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 11.08% | `signoff-3` (`make check-cells`) |
+| Hold buffers | under 8% of cell area | 7.29% (11,001 cells) | `signoff-3` (`make check-cells`) |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.9%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-3` (`make check-cells`) |
+| Static IR drop, sign-off workload | 3% per rail | 2.13% VDD, 2.31% VSS at 99.3 mW | `signoff-3` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 3.34% VDD, 3.59% VSS (own check, measured activity; the solver's zero-load floor is 1.31% and 1.37% of it) | `signoff-3` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 1.42% VDD, 1.30% VSS (own check, all chains toggling) | `signoff-3` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 71,450 markers in 17 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-3`, `route-4` |
+| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-3` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-3` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-3` |
+| Coverage | 90% lines and branches | passes, 1 of 250 points excluded with its reason | `signoff-3` |
+| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 57,303 after it (1,864 tree cells, 4,773 hold buffers); 63,540 routed (11,001 hold buffers in all) | `pass-3`, `route-4`, `signoff-3` |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -71,41 +75,44 @@ table of all runs in `runs/README.rst`.
 
 Closed: the specification, the full-size RTL (frozen), the models and the
 testbench; synthesis, floorplan, grid, scan, placement, clock trees and
-routing of the full design; the GDS and the hand-off views (`make views`:
-LEF abstract, netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF,
-each corner in a session of its own, and the scan chain and group file);
-and the project's own checks, each
-seen to fail on a bad input (`make reset-sim-fault`, `check-clocks-fault`,
-`check-cells-fault`, `views-fault`, `ir-final-fault`, and the 2.5 ns switch
-in the scan simulation).
+routing of the full design at the fixed outline, rebuilt from an empty
+build folder with the same figures (`route-3`, `route-4`); the GDS and the
+hand-off views (`make views`: LEF abstract, netlist, SPEF, one SDC per
+mode, Liberty at SS, TT and FF, each corner in a session of its own, the
+scan chain and group files and the drop maps), read back in `signoff-3`;
+and the project's own checks, each seen to fail on a bad input (`make
+reset-sim-fault`, `check-clocks-fault`, `check-cells-fault`, `views-fault`,
+`ir-final-fault`, `hold-classes-fault`, and the 2.5 ns switch in the scan
+simulation). Setup is met in every mode and corner, and so are clock slew,
+the grid, sign-off's drop, routing, LVS and the outline.
 
-Open, all in `signoff/pending` with their figures from `signoff-1`:
+Open, each in `signoff/pending` with its figure:
 
-- Setup at SS misses by 16.4 ps on 2 endpoints (a west clock-gate enable,
-  clocked about 90 ps before the flops that launch into it), hold at FF by
-  7.7 ps on 36 scan-in endpoints, hold from the reset pins in shift and
-  capture by up to 30 ps, 47 pins exceed the Liberty slew and 17 clock pins
-  the 60 ps clock slew. Pass-3 addresses each at its cause: every repair now
-  sees the sign-off derates (which route-2's did not), `repair_design`
-  keeps 20% slew margin, the tree's leaves are at most 12 sinks within
-  30 um with a leaf-slew step behind them, the reset pins' hold from
-  `scan_clk` is repaired in the flow, and the route stage repairs setup and
-  hold at SS and FF on global-route parasitics with margins from route-2's
-  correlation. After the clock stage pass-3 reads +0.9 ps setup and +9.5 ps
-  hold at FF, derated. Routing, the ECO and sign-off of pass-3 have not run.
-- The ECO's detailed route now runs in fresh sessions
-  (`scripts/eco_route.sh`), ripping up the nets of any pin that DRT-1231
-  names; it has not run on a database yet, so `make finish` and `make
-  signoff` are not shown to complete.
-- The own drop check, now solved by OpenROAD's `analyze_power_grid` with
-  power from the bench workload's activity on the routed netlist, gives
-  3.07% VDD and 3.46% VSS at 1.25 times the functional peak on route-2's
-  grid (`ir-final-1`), hot in the logic channels of the macro band. At
-  sign-off's 100 mW it gives 2.91% and 3.29% where sign-off's `ir` gave
-  2.25%, and the cause of that gap is not found. No grid change has been
-  tried.
-- The outline goals of the limits (die area 38,100 to 38,600 um2) are not
-  met by route-2 (36,987 um2); pass-3's outline gives 38,359.9 um2.
+- Hold from the input ports in capture (-26.0 ps at SS on 25 endpoints,
+  from `ring_in_data` into the ring's held address) and shift (-4.0 ps at
+  FF on 2 endpoints, from `scan_in[3]`). The tester drives these ports
+  against `scan_clk`, and the flow's repairs time them against the
+  functional clocks only. The ECO stage now has a capture and a shift pass
+  for them (68 hold buffers and 54 delay cells on `route-4`).
+- One data net, `_35233_`, at 421 ps against the 320 ps limit at SS. It
+  runs 60 um from an AO21x1 in the west band to 8 loads, and neither repair
+  saw it before extraction. The ECO's func pass buffers every net over 90%
+  of its limit on the extracted wires.
+- Core-clock skew of 83.1 ps against 80, set by the loads of the clock
+  stage's six leaf-slew buffers, which hang one stage below their leaf
+  nets. Without those 50 flops the skew is 64.7 ps, and the ECO's func pass
+  moves each buffer up its branch.
+- The own drop at 1.25 times the functional peak, 3.34% VDD and 3.59% VSS,
+  hot in the west band far from the bumps of each rail. The same solver
+  reports 1.31% and 1.37% with no load at all, and at sign-off's workload
+  power it gives 3.24% and 3.50% where sign-off's `ir` gives 2.13% and
+  2.31%, so about 1.3 points of the own figure are the solver's floor,
+  whose source is not found. No grid change has been made.
+- The ECO's incremental detailed route on `route-4` did not finish in the
+  session: its first attempt stopped on DRT-1231 after 40 minutes, and the
+  second was still routing. `make finish` and `make signoff` are therefore
+  not yet shown to pass through the ECO stage.
+- Release 1.0 has not been made.
 
 Known weaknesses: bank 0's idle flag held high at the BIST controller
 survives in the bench. The drain also waits for every queue slot to come
@@ -121,9 +128,16 @@ delay, so it does
 not show the tester-window case that two skipped pulses fix. In shift and
 capture the timer drops the rising CLK to GCLK arc of every ICG whose SE is
 held at 1, so our own clock check holds the clock-mux selects at their pins
-instead of the ports; sign-off times those registers itself. The reset
+instead of the ports; sign-off times those registers itself. The same
+effect gives the ECO's shift pass false hold misses of up to 862 ps, so
+that pass mends SI pins only, and its 54 delay cells on 18 SI pins on
+`route-4` may be spent on false misses (`runs/route-4`). The reset
 simulation runs one reset sequence, on the RTL and on the routed netlist at
-zero delay.
+zero delay. The hold buffers are 17% of the routed cells, most of them
+from the route stage's 20 ps hold margin, where extraction moved hold by
+-8.5 ps. Re-stitching the chains by clock leaf halves the clock stage's hold
+buffers (`restitch-1`) but is not in the flow yet. The timing models carry
+no OCV beyond the 5% derates.
 
 ## Outline at 53%
 
@@ -134,7 +148,9 @@ cells, 165.6 um2 of taps and 11,235.8 um2 of macros, 19,875.4 um2 in all,
 at 53%. `make check-floorplan` holds the placed block to 51.2% within one
 point (before the clock trees and hold buffers) and `make check-cells` the
 routed one to 53% within one point, both to the fixed outline. Pass-3 reads
-51.2% placed and 52.9% after the clock stage.
+51.2% placed and 52.9% after the clock stage, and the routed block of
+`route-4` 53.9%, near the upper edge, because the route stage's hold repair
+added 6,228 buffers (`runs/route-3`).
 
 ## Building
 
@@ -148,7 +164,7 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/fre/` |
 | `make cts`, `make route` | clock trees with repair, then global, antenna and detailed routing |
-| `make eco`, `make finish` | repair on the routed database and its detailed route in fresh sessions, then fill, netlist, DEF and GDS (the ECO has not run since its rewrite) |
+| `make eco`, `make finish` | repair on the routed database in func, capture and shift, and its detailed route in fresh sessions, then fill, netlist, DEF, GDS and pictures |
 | `make signoff` | every stage, the views, the project's checks and `signoff run` in every mode and corner |
 | `make views` | LEF abstract, netlist, SPEF, SDC by mode, Liberty per corner and the scan chain and group file into `build/fre/views/` |
 | `make check-clocks`, `make check-cells` | skew and shift offsets at SS; SLVT share, hold buffers, utilization and aspect |
