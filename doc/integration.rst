@@ -5,9 +5,9 @@ These notes are for the DPU top owner who places four ``fre`` blocks, one per
 core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
-Unless a figure says otherwise, it comes from the ``route-4`` routes without
-their ECO, as signed off in ``signoff-3`` (run records ``route-4`` and
-``signoff-3``). The tables of clock arrivals and
+Unless a figure says otherwise, it comes from the ``route-4`` database after
+its ECO, as signed off in ``signoff-4`` (run records ``route-4`` and
+``signoff-4``). The tables of clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -87,16 +87,16 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-3`` the
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-4`` the
 worst difference over the 108 arcs was 0.1 ps, for example:
 
 ====== ================ ======================= ========== ==========
 Corner Port             Arc                     Block (ps) Model (ps)
 ====== ================ ======================= ========== ==========
-ss     ``cmd0_valid``   setup                   -178.3     -178.3
-ss     ``cmd0_valid``   hold                    240.2      240.2
-ss     ``vrd0_valid``   clock to output, rise   559.1      559.1
-ff     ``vrd0_valid``   clock to output, rise   321.8      321.8
+ss     ``cmd0_valid``   setup                   -178.8     -178.8
+ss     ``cmd0_valid``   hold                    240.8      240.8
+ss     ``vrd0_valid``   clock to output, rise   559.3      559.3
+ff     ``vrd0_valid``   clock to output, rise   322.0      322.0
 ====== ================ ======================= ========== ==========
 
 Clock insertion
@@ -104,31 +104,30 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` in ``signoff-3``. The SRAM clock pins are left
+from ``make views`` in ``signoff-4``. The SRAM clock pins are left
 out, because the tree clocks them 40 to 80 ps ahead of their flops by design.
 
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 Clock    Mode    Group SS min SS mean SS max TT min TT mean TT max FF min FF mean FF max
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
-core_clk func    0        362     384    400    273     288    300    220     233    244
-core_clk func    1        387     405    445    291     303    339    234     245    277
-core_clk func    2        373     392    436    280     293    328    227     237    266
+core_clk func    0        362     384    402    273     288    302    220     233    245
+core_clk func    1        371     406    427    281     304    320    229     246    260
+core_clk func    2        374     392    408    280     293    310    227     237    255
 core_clk func    3        364     389    405    272     291    303    219     235    247
-ring_clk func    ring     193     202    242    150     157    188    124     130    156
-scan_clk shift   0        312     335    351    236     251    263    190     203    214
-scan_clk shift   1       1370    1388   1428    930     942    978    687     698    730
-scan_clk shift   2       2325    2344   2388   1552    1565   1600   1131    1141   1170
-scan_clk shift   3       3299    3324   3340   2186    2205   2217   1581    1596   1608
-scan_clk shift   ring    1376    1384   1424    917     924    955    666     673    698
-scan_clk capture 0        312     335    351    236     251    263    190     203    214
-scan_clk capture 1        386     404    443    286     298    334    227     238    271
-scan_clk capture 2        356     374    418    265     278    313    214     224    252
-scan_clk capture 3        346     371    387    257     276    288    205     221    233
-scan_clk capture ring     391     400    440    273     280    311    207     213    239
+ring_clk func    ring     194     203    242    151     158    189    124     131    156
+scan_clk shift   0        313     335    353    236     251    265    190     203    215
+scan_clk shift   1       1354    1389   1410    919     943    959    681     698    713
+scan_clk shift   2       2325    2343   2360   1552    1565   1582   1131    1141   1159
+scan_clk shift   3       3299    3324   3340   2186    2205   2217   1580    1596   1608
+scan_clk shift   ring    1376    1385   1425    917     924    955    667     673    699
+scan_clk capture 0        313     335    353    236     251    265    190     203    215
+scan_clk capture 1        369     405    426    276     299    315    222     239    253
+scan_clk capture 2        356     374    391    265     278    295    214     223    241
+scan_clk capture 3        346     371    387    256     276    288    205     221    233
+scan_clk capture ring     392     401    441    274     281    312    207     214    239
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 
-The spread of ``core_clk`` over all four groups is 83 ps at SS, over the
-80 ps target (see the README's open items).
+The spread of ``core_clk`` over all four groups is 65 ps at SS.
 ``scripts/check_clocks.tcl`` measures the same trees with the ``BUFx4``
 driver of the mode constraints on the clock port, which adds about 10 ps to
 every SS arrival.
@@ -145,9 +144,9 @@ from one group to the next, from the same run, are:
 ====== ====================== ====================== ======================
 Corner Group 0 to 1 (ps)      Group 1 to 2 (ps)      Group 2 to 3 (ps)
 ====== ====================== ====================== ======================
-SS     1054                   955                    980
-TT     692                    623                    640
-FF     495                    444                    455
+SS     1054                   954                    980
+TT     692                    622                    640
+FF     495                    443                    455
 ====== ====================== ====================== ======================
 
 The delay line is made of kit cells, so its taps are 1.0 ns apart at SS
@@ -202,7 +201,7 @@ origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-3`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-4`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS

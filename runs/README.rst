@@ -26,13 +26,14 @@ signoff-2  f106a78 sign-off     met      0        -26.0      0        0     8,79
 restitch-1 c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
 route-4    0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
 signoff-3  0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
+signoff-4  0159289 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
 ========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
 worst figures over every mode and corner from ``signoff run``; the hold of
 signoff-0 is the shift-mode miss that the exception list had left open, and
 its DRC count is the M4 markers at the macro edges. ``runs/signoff.csv`` is
-written by ``signoff run --record`` from signoff-3. signoff-1b, the
+written by ``signoff run --record`` from signoff-4. signoff-1b, the
 command of signoff-1 with ``signoff/pending`` in place, ended in SIGNOFF
 OPEN.
 
@@ -45,7 +46,8 @@ coverage and mutants after the test-mode pause (29 of 30).
 
 route-3 and route-4 are the same build from the same commits, route-4 from
 an empty build folder on a new machine; route-4 adds the ECO passes, whose
-incremental route did not finish in its session. signoff-2 read no sign-off
+incremental route routed clean in its second attempt. signoff-2 read no sign-off
 setup figure into its record, only that setup passed. signoff-3 signs off
 route-4's routes without the ECO, and its hold column is the capture-mode
-miss at SS.
+miss at SS; signoff-4 signs off route-4 after the ECO, and its hold column
+is the shift-mode figure at FF.

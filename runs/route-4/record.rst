@@ -94,5 +94,5 @@ Pictures
 ``final_signal.png`` is the routed block without the supply nets: the SRAM
 row with the M4 and M5 wiring of the channels between the macro pairs, the
 cell bands north and south of the row, and the pins on all four edges.
-``final_clock.png`` shows the clock nets alone. Both are of the routes
-without the ECO, which ``signoff-3`` signed off.
+``final_clock.png`` shows the clock nets alone. Both are of the final
+database after the ECO, which ``signoff-4`` signed off.

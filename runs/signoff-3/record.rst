@@ -90,7 +90,8 @@ macro, which is farthest from the six bumps of each rail. Of the functional
 figure, 1.31 and 1.37 points are the solver's floor with every cell at
 about 1e-15 W; at sign-off's workload power the own check reads 3.24% and
 3.50%, about 1.1 points above sign-off's ``ir``, which matches that floor.
-The maps of both modes and both rails are in this folder.
+The maps of both modes and both rails, with the same figures on the ECO'd
+database, are in ``runs/signoff-4``.
 
 Hold buffers by class
 ---------------------

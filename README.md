@@ -12,22 +12,23 @@ corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
 ![Routed fre without its supply nets](runs/route-4/final_signal.png)
 
-The picture is the routed block of `route-4` at the fixed outline (231.768
+The picture is the routed block of `route-4` after its ECO, at the fixed outline (231.768
 x 165.510 um) with the supply nets hidden: the row of eight SRAMs across the
 middle with the M4 and M5 wiring of the channels between the macro pairs,
 the cell bands north and south of the row, the command pins on the west
 edge, the verdict pins on the east, the ring on the north and the scan ports
 on the south. The clock nets alone are in `runs/route-4/final_clock.png`.
 
-The block is not signed off. Its latest sign-off, `signoff-3` on the
-`route-4` routes without their ECO (RTL 49523be, flow of commit 0159289),
-ends in SIGNOFF OPEN: hold in capture and shift at the ports, one
-slow data net and the project's own drop at 1.25 times the functional peak
-are open, each in `signoff/pending` with its figure. Setup passes in every
-mode and corner. The ECO stage written for those items (`make eco`)
-completed its three repair passes on `route-4`, but its incremental
-detailed route was still running when this session's results were
-committed, so no ECO'd database has been signed off.
+The sign-off command gives SIGNOFF PASS on the `route-4` database after its
+ECO (run `signoff-4`; RTL 49523be, flow of commit 0159289): setup, hold,
+slew, grid, drop, DRC, LVS, equivalence, the bench on the final netlist and
+every other check pass in every mode at SS, TT and FF. One target that the
+command does not measure is still missed: the project's own drop check at
+1.25 times the functional peak reads 3.34% VDD and 3.59% VSS against 3%, a
+miss listed in `signoff/pending`. Every other own check passes on the same
+database. The database was built by `make finish`, resumed twice after
+fixes to the ECO stage (`route-4`), not yet by one `make signoff` from an
+empty build folder.
 
 ## RTL freeze
 
@@ -38,33 +39,34 @@ review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures of the routed block come from `route-4` and `signoff-3` (RTL
-49523be, flow of commit 0159289) unless the row names another run.
+Figures of the routed block come from `route-4` after its ECO and
+`signoff-4` (RTL 49523be, flow of commit 0159289) unless the row names
+another run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-3` (bench `+test=workload +seed=1`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-3` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-3` |
-| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +8.0 ps (func, SS) | `signoff-3` |
-| Hold, every mode, SS, TT and FF | met | func and mbist met (+8.7 ps at FF); capture -26.0 ps at SS on 25 endpoints and -3.5 ps at TT on 2, shift -4.0 ps at FF on 2, all from input ports | `signoff-3` |
-| Clock-pin slew at TT | 60 ps | met | `signoff-3` |
-| Data slew at SS | 320 ps (Liberty) | 421 ps on 9 pins of one net, `_35233_` | `signoff-3` |
-| Core-clock skew at SS | 80 ps | 83.1 ps (367.7 to 450.8 ps) | `signoff-3` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 38.8, 57.8, 62.5, 41.6 ps | `signoff-3` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 1054.3, 955.3, 980.2 ps; ring flops -3.7 ps from group 1 | `signoff-3` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 11.08% | `signoff-3` (`make check-cells`) |
-| Hold buffers | under 8% of cell area | 7.29% (11,001 cells) | `signoff-3` (`make check-cells`) |
-| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.9%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-3` (`make check-cells`) |
-| Static IR drop, sign-off workload | 3% per rail | 2.13% VDD, 2.31% VSS at 99.3 mW | `signoff-3` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 3.34% VDD, 3.59% VSS (own check, measured activity; the solver's zero-load floor is 1.31% and 1.37% of it) | `signoff-3` (`make ir-final`) |
-| Static IR drop, shift | 3% per rail | 1.42% VDD, 1.30% VSS (own check, all chains toggling) | `signoff-3` (`make ir-final`) |
-| DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 71,450 markers in 17 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-3`, `route-4` |
-| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-3` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-3` (`make reset-sim`, `make reset-sim-final`) |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-3` |
-| Coverage | 90% lines and branches | passes, 1 of 250 points excluded with its reason | `signoff-3` |
-| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 57,303 after it (1,864 tree cells, 4,773 hold buffers); 63,540 routed (11,001 hold buffers in all) | `pass-3`, `route-4`, `signoff-3` |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-4` (bench `+test=workload +seed=1`) |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-4` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-4` |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +7.6 ps (func, SS) | `signoff-4` |
+| Hold, every mode, SS, TT and FF | met | met; worst +0.1 ps (shift, FF), +8.3 ps (func, FF), +11.6 ps (capture, SS) | `signoff-4` |
+| Clock-pin slew at TT | 60 ps | met | `signoff-4` |
+| Data slew at SS | 320 ps (Liberty) | met | `signoff-4` |
+| Core-clock skew at SS | 80 ps | 65.2 ps (368.2 to 433.4 ps) | `signoff-4` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 39.8, 56.8, 34.7, 41.3 ps | `signoff-4` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1054.7, 954.2, 980.3 ps; ring flops -3.9 ps from group 1 | `signoff-4` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 11.05% | `signoff-4` (`make check-cells`) |
+| Hold buffers | under 8% of cell area | 7.36% (11,110 cells); 7.39% with the ECO's 54 delay cells, which the check does not count | `signoff-4` (`make check-cells`) |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.9%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-4` (`make check-cells`) |
+| Static IR drop, sign-off workload | 3% per rail | 2.13% VDD, 2.31% VSS at 99.3 mW | `signoff-4` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 3.34% VDD, 3.59% VSS (own check, measured activity; the solver's zero-load floor is 1.31% and 1.37% of it) | `signoff-4` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 1.42% VDD, 1.30% VSS (own check, all chains toggling) | `signoff-4` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 71,508 markers in 17 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-4`, `route-4` |
+| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-4` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-4` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-4` |
+| Coverage | 90% lines and branches | passes, 1 of 250 points excluded with its reason | `signoff-4` |
+| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 57,303 after it (1,864 tree cells, 4,773 hold buffers); 63,704 routed after the ECO (1,864 tree cells, 11,110 hold buffers and 54 delay cells) | `pass-3`, `route-4`, `signoff-4` |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -79,39 +81,31 @@ routing of the full design at the fixed outline, rebuilt from an empty
 build folder with the same figures (`route-3`, `route-4`); the GDS and the
 hand-off views (`make views`: LEF abstract, netlist, SPEF, one SDC per
 mode, Liberty at SS, TT and FF, each corner in a session of its own, the
-scan chain and group files and the drop maps), read back in `signoff-3`;
+scan chain and group files and the drop maps), read back in `signoff-4`;
 and the project's own checks, each seen to fail on a bad input (`make
 reset-sim-fault`, `check-clocks-fault`, `check-cells-fault`, `views-fault`,
 `ir-final-fault`, `hold-classes-fault`, and the 2.5 ns switch in the scan
-simulation). Setup is met in every mode and corner, and so are clock slew,
-the grid, sign-off's drop, routing, LVS and the outline.
+simulation). On the `route-4` database after its ECO, setup and hold are met in every
+mode and corner, and so are slew, the clock targets, the grid, sign-off's
+drop, routing, DRC, LVS and the outline. The ECO stage repairs hold in
+capture and shift from the input ports, buffers a long data net that the
+earlier repairs missed, and moves the clock stage's leaf-slew buffers up
+their branches, which took the core-clock skew from 83.1 to 65.2 ps.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- Hold from the input ports in capture (-26.0 ps at SS on 25 endpoints,
-  from `ring_in_data` into the ring's held address) and shift (-4.0 ps at
-  FF on 2 endpoints, from `scan_in[3]`). The tester drives these ports
-  against `scan_clk`, and the flow's repairs time them against the
-  functional clocks only. The ECO stage now has a capture and a shift pass
-  for them (68 hold buffers and 54 delay cells on `route-4`).
-- One data net, `_35233_`, at 421 ps against the 320 ps limit at SS. It
-  runs 60 um from an AO21x1 in the west band to 8 loads, and neither repair
-  saw it before extraction. The ECO's func pass buffers every net over 90%
-  of its limit on the extracted wires.
-- Core-clock skew of 83.1 ps against 80, set by the loads of the clock
-  stage's six leaf-slew buffers, which hang one stage below their leaf
-  nets. Without those 50 flops the skew is 64.7 ps, and the ECO's func pass
-  moves each buffer up its branch.
-- The own drop at 1.25 times the functional peak, 3.34% VDD and 3.59% VSS,
-  hot in the west band far from the bumps of each rail. The same solver
-  reports 1.31% and 1.37% with no load at all, and at sign-off's workload
-  power it gives 3.24% and 3.50% where sign-off's `ir` gives 2.13% and
-  2.31%, so about 1.3 points of the own figure are the solver's floor,
-  whose source is not found. No grid change has been made.
-- The ECO's incremental detailed route on `route-4` did not finish in the
-  session: its first attempt stopped on DRT-1231 after 40 minutes, and the
-  second was still routing. `make finish` and `make signoff` are therefore
-  not yet shown to pass through the ECO stage.
+- The own drop at 1.25 times the functional peak, 3.34% VDD and 3.59% VSS
+  against 3% (in `signoff/pending`), hot in the west band far from the
+  bumps of each rail. The same solver reports 1.31% and 1.37% with no load
+  at all, and at sign-off's workload power it gives 3.24% and 3.50% where
+  sign-off's `ir` gives 2.13% and 2.31%, so about 1.3 points of the own
+  figure are the solver's floor, whose source is not found. No grid change
+  has been made. Before the clock-tree cells were connected to the
+  supplies (`signoff-2`) the same check read 2.79% and 2.56%.
+- `signoff-4` ran the steps of `make signoff` on the finished database
+  (`runs/signoff-4`), not `make signoff` from an empty build folder, so the
+  one-command rebuild to GDS through the ECO is shown only stage by stage
+  (`route-4`).
 - Release 1.0 has not been made.
 
 Known weaknesses: bank 0's idle flag held high at the BIST controller
