@@ -125,7 +125,10 @@ held at 1, so our own clock check holds the clock-mux selects at their pins
 instead of the ports; sign-off times those registers itself. The same
 effect gives the ECO's shift pass false hold misses of up to 862 ps, so
 that pass mends SI pins only, and its 54 delay cells on 18 SI pins on
-`route-4` may be spent on false misses (`runs/route-4`). The reset
+`route-4` may be spent on false misses (`runs/route-4`). Shift hold at FF
+passes with only 0.1 ps to spare. The cell check counts hold buffers by
+their `hold<n>` names, so the ECO's 54 delay cells are not in its 7.36%
+(7.39% with them). The reset
 simulation runs one reset sequence, on the RTL and on the routed netlist at
 zero delay. The hold buffers are 17% of the routed cells, most of them
 from the route stage's 20 ps hold margin, where extraction moved hold by
