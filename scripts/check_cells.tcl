@@ -34,7 +34,8 @@ if {[catch {
   # Fillers and decaps (CORE SPACER), taps (CORE WELLTAP) and end caps are
   # physical cells. Every other cell of a row counts as a standard cell, tie
   # cells, tree buffers and the delay line included. repair_timing -hold names
-  # its buffers hold<n>, and nothing else in the flow uses that name.
+  # its buffers hold<n>, and the ECO stage names the delay cells that it puts
+  # on endpoints holdfix_<n>; nothing else in the flow uses those names.
   set cells 0
   set cell_area 0.0
   set slvt_cells 0
@@ -66,7 +67,7 @@ if {[catch {
         incr slvt_cells
         set slvt_area [expr {$slvt_area + $area}]
       }
-      if {[regexp {^hold\d+$} [$inst getName]]} {
+      if {[regexp {^(hold\d+|holdfix_\d+)$} [$inst getName]]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
         dict incr hold_masters [$master getName]
@@ -128,7 +129,7 @@ if {[catch {
   puts $report [format "standard cells   %7d, %9.1f um2 (without fillers, decaps, taps and macros)" $cells $cell_area]
   puts $report [format "SLVT cells       %7d, %9.1f um2 (%.2f%% of the area)" $slvt_cells $slvt_area \
     [expr {100.0 * $slvt_area / $cell_area}]]
-  puts $report [format "hold buffers     %7d, %9.1f um2 (named hold<n>: %s)" $hold_cells $hold_area \
+  puts $report [format "hold buffers     %7d, %9.1f um2 (named hold<n> or holdfix_<n>: %s)" $hold_cells $hold_area \
     [join [lmap {name count} $hold_masters {format "%d %s" $count $name}] ", "]]
   puts $report [format "taps             %7d, %9.1f um2 (in the utilization, not in the cell area)" $tap_cells $tap_area]
   puts $report [format "macros           %7d, %9.1f um2" $macros $macro_area]

@@ -13,6 +13,7 @@ import numpy as np
 
 SUPPLY_V = 0.7
 LIMIT_PCT = 3.0
+LINEAR_PCT = 1.0
 PAD_UM = 16.0
 SOURCE_UM = 2.0
 PIXELS_PER_UM = 2
@@ -267,40 +268,73 @@ def report(args):
             say("  sheet resistance " + ", ".join(marks["sheet"]))
             for case, text in marks["case"].items():
                 say(f"  case {text}")
+            # The solver adds its own power to the one that this check sets
+            # (see the zero-load case in ir_final.tcl), so the drop of a case
+            # is taken node by node against the mode's zero-load case.
+            floor_case = f"{mode}_floor"
+            if floor_case not in marks["case"]:
+                sys.exit(f"ir_final: no zero-load case in {log}")
+            floors = {}
+            for net in ("VDD", "VSS"):
+                if solves.get((floor_case, net)) is None:
+                    sys.exit(f"ir_final: no {floor_case} {net} result in {log}")
+                floors[net] = read_voltages(work / f"{floor_case}_{net}.csv", net)
+            own = {}
             for case in marks["case"]:
                 for net in ("VDD", "VSS"):
                     volts = solves.get((case, net))
                     if volts is None:
                         sys.exit(f"ir_final: no {case} {net} result in {log}")
                     xs, ys, drops, insts, layers = read_voltages(work / f"{case}_{net}.csv", net)
+                    fxs, fys, fdrops, finsts, _ = floors[net]
+                    if insts != finsts or not (np.array_equal(xs, fxs) and np.array_equal(ys, fys)):
+                        sys.exit(f"ir_final: the {case} and {floor_case} {net} voltage files "
+                                 "list different terminals")
+                    if case != floor_case:
+                        drops = drops - fdrops
+                    own[(case, net)] = drops
                     worst = int(np.argmax(drops))
-                    percent = 100.0 * volts / SUPPLY_V
+                    percent = 100.0 * drops[worst] * 1e-3 / SUPPLY_V
                     over = not percent <= LIMIT_PCT
-                    rows.append((case, net, volts * 1e3, percent, drops[worst], xs[worst], ys[worst],
+                    rows.append((case, net, volts * 1e3, drops[worst], percent, xs[worst], ys[worst],
                                  layers[worst], insts[worst], over))
                     if case in ("func", "shift"):
                         failed |= over
-                        full_scale[(case, net)] = max(volts * 1e3, 0.1)
+                        full_scale[(case, net)] = max(drops[worst], 0.1)
                         pads = [[float(v) for v in line.split()[:4]]
                                 for line in (work / f"{net}.pads").read_text().splitlines()]
                         drop_map(Path(args.maps) / f"ir_{case}_{net}.png", xs, ys, drops, layout, pads,
                                  full_scale[(case, net)])
+            # linearity: the half case against half of the full one
+            if mode == "func":
+                for net in ("VDD", "VSS"):
+                    if ("func_half", net) not in own:
+                        sys.exit(f"ir_final: no func_half {net} result in {log}")
+                    full = own[("func", net)]
+                    error = float(np.max(np.abs(2.0 * own[("func_half", net)] - full)))
+                    share = 100.0 * error / float(np.max(full))
+                    linear = share <= LINEAR_PCT
+                    say(f"  linearity {net}: twice the half case is within {error:.3f} mV of the full "
+                        f"case at every terminal, {share:.2f}% of its worst drop (limit {LINEAR_PCT:g}%)"
+                        + ("" if linear else ", OVER THE LIMIT"))
+                    failed |= not linear
             say()
 
-        say(f"case     rail  worst mV  % of {SUPPLY_V} V  limit  worst cell terminal                 verdict")
-        for case, net, millivolts, percent, cell_mv, x, y, layer, inst, over in rows:
+        say(f"case        rail  solver mV  own mV  % of {SUPPLY_V} V  limit  worst cell terminal"
+            "                          verdict")
+        for case, net, solver_mv, own_mv, percent, x, y, layer, inst, over in rows:
             verdict = ("OVER THE LIMIT" if over else "ok") if case in ("func", "shift") else "reference"
-            say(f"{case:8s} {net:5s} {millivolts:8.2f}  {percent:9.2f}  {LIMIT_PCT:4.1f}%  "
-                f"{cell_mv:6.2f} mV at {x:7.2f} {y:7.2f} um {layer:3s}  {verdict}")
+            say(f"{case:11s} {net:5s} {solver_mv:9.2f}  {own_mv:6.2f}  {percent:9.2f}  {LIMIT_PCT:4.1f}%  "
+                f"{x:7.2f} {y:7.2f} um {layer:3s} {inst[:28]:28s}  {verdict}")
         say()
-        say(f"maps: {args.maps}/ir_{{func,shift}}_{{VDD,VSS}}.png, worst cell drop per half micron, "
-            "colour full scale at the case's worst drop: "
+        say(f"maps: {args.maps}/ir_{{func,shift}}_{{VDD,VSS}}.png, worst own drop of the cell terminals "
+            "in each half micron, colour full scale at the case's worst drop: "
             + ", ".join(f"{case} {net} {mv:.2f} mV" for (case, net), mv in full_scale.items()))
-        say("Worst mV is the solver's worst node of the rail. The cell terminal is the worst "
-            "cell supply pin of the voltage file.")
-        say("The floor cases solve the same session with every cell and macro at about 1e-15 W. "
-            "Their drop is not caused by the powers that this check sets, and it is not subtracted "
-            "from the verdict.")
+        say("Solver mV is the solver's worst node of the rail, with the power that the solver adds "
+            "itself from the loaded activity. Own mV is the worst cell terminal's drop against the "
+            "mode's zero-load case (every set power at about 1e-15 W), the drop of the set powers "
+            "alone; the verdict and the maps take it. The zero-load rows give the solver's own power "
+            "alone.")
         if len([r for r in rows if r[0] in ("func", "shift")]) != 4:
             sys.exit("ir_final: not every mode and rail was solved")
     except SystemExit as stop:

@@ -120,6 +120,10 @@ proc solve_case {name logic_scale macro_watts} {
 
 if {$mode eq "func"} {
   solve_case func $::env(IR_FUNC_SCALE) [expr {$::env(IR_FUNC_SCALE) * $::env(IR_FUNC_MACRO_MW) * 1e-3}]
+  # The same powers at half, which the report holds against the full case
+  # to show that the difference against the zero-load case is linear.
+  solve_case func_half [expr {$::env(IR_FUNC_SCALE) / 2.0}] \
+    [expr {$::env(IR_FUNC_SCALE) * $::env(IR_FUNC_MACRO_MW) * 0.5e-3}]
   if {[info exists ::env(IR_COMPARE_MW)]} {
     lassign $::env(IR_COMPARE_MW) total macro_total
     set scale [expr {($total - $macro_total) * 1e-3 / $logic_watts}]
@@ -130,8 +134,12 @@ if {$mode eq "func"} {
 }
 
 # zero load
-# With every cell and macro at 1e-15 W the solver still reports several mV,
-# which halve when the supply is set to 1.4 V. That floor sits inside every
-# case above, so it is solved and reported beside them.
+# analyze_power_grid adds the power that it computes itself from the loaded
+# activity (every cell and macro at 1.0 times, 51.6 mW in func on route-4)
+# to the powers set above: with every set power at about 1e-15 W it solves
+# the same drop as with none set, and each further 29 mW of set logic power
+# adds the same drop (run ir-floor-1). The solve is linear, so the drop of
+# the set powers alone is each node's voltage against this case, and the
+# report takes that difference.
 solve_case ${mode}_floor 1e-12 1e-15
 puts "IR DONE $mode"
