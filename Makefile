@@ -16,7 +16,7 @@ SDC = flow/sdc/fre_flow.sdc flow/sdc/fre_common.sdc flow/sdc/fre_links.sdc
 # skipped by the rerun).
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
+.PHONY: ir-final-linearity-fault all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
 
 all: place
 
@@ -236,18 +236,36 @@ IR_BUMPS ?= signoff/fre.bumps.toml
 ir-final:
 	IR_ODB=$(IR_ODB) IR_BUMPS=$(IR_BUMPS) THREADS=2 scripts/ir_final.sh
 
-# The same check fed at two pads a rail must fail, shift included, which
-# passes on the full bump list. It reuses the activity of the last ir-final
-# run when there is one.
+# The same check fed at one pad a rail must fail, shift included, which
+# passes on the full bump list. Two pads a rail no longer fail shift once
+# the solver's own power is taken out (run ir-floor-1). It reuses the
+# activity of the last ir-final run when there is one.
 ir-final-fault:
-	BUILD_DIR=$(BUILD_DIR)/ir_fault IR_ODB=$(IR_ODB) IR_BUMPS=$(IR_BUMPS) IR_PADS=2 THREADS=2 \
+	BUILD_DIR=$(BUILD_DIR)/ir_fault IR_ODB=$(IR_ODB) IR_BUMPS=$(IR_BUMPS) IR_PADS=1 THREADS=2 \
 	  IR_VCD_DIR=$$([ -s $(BUILD_DIR)/ir/shift.vcd ] && echo $(BUILD_DIR)/ir) scripts/ir_final.sh; status=$$?; \
 	report=$(BUILD_DIR)/ir_fault/reports/ir_final.rpt; \
 	if [ $$status -ne 0 ] && grep -Eq "^shift +VDD .* OVER THE LIMIT$$" $$report \
 	  && grep -Eq "^shift +VSS .* OVER THE LIMIT$$" $$report; then \
-	  echo "ir-final-fault: the drop check failed on two pads a rail, as it must"; \
+	  echo "ir-final-fault: the drop check failed on one pad a rail, as it must"; \
 	else \
 	  echo "ir-final-fault: FAIL, the drop check did not find the missing pads"; exit 1; \
+	fi
+
+# The drop check's linearity test must fail when the half case is no half:
+# the report of the last ir-final run, with the full case's voltage files in
+# place of the half case's.
+ir-final-linearity-fault:
+	@scratch=$(BUILD_DIR)/ir_linearity_fault; rm -rf $$scratch; mkdir -p $$scratch/maps; \
+	[ -s $(BUILD_DIR)/ir/func_half_VDD.csv ] || { echo "ir-final-linearity-fault: no ir-final run in $(BUILD_DIR)/ir"; exit 1; }; \
+	for file in $(BUILD_DIR)/ir/*; do ln -s "$$(realpath $$file)" $$scratch/; done; \
+	for net in VDD VSS; do ln -sfn "$$(realpath $(BUILD_DIR)/ir/func_$$net.csv)" $$scratch/func_half_$$net.csv; done; \
+	/usr/bin/python3 scripts/ir_final.py report --work $$scratch --bumps $(IR_BUMPS) --odb $(IR_ODB) \
+	  --spef "(not read)" --maps $$scratch/maps --report $$scratch/ir_final.rpt > $$scratch/report.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^  linearity VDD: .*OVER THE LIMIT" $$scratch/ir_final.rpt \
+	  && grep -q "^  linearity VSS: .*OVER THE LIMIT" $$scratch/ir_final.rpt; then \
+	  echo "ir-final-linearity-fault: the drop check failed on a half case that is no half, as it must"; \
+	else \
+	  echo "ir-final-linearity-fault: FAIL, the linearity test passed a half case that is no half"; exit 1; \
 	fi
 
 # sign-off runs

@@ -27,6 +27,7 @@ restitch-1 c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a 
 route-4    0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
 signoff-3  0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
 signoff-4  0159289 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
+ir-floor-1 0c93c80 own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
 ========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -51,3 +52,9 @@ setup figure into its record, only that setup passed. signoff-3 signs off
 route-4's routes without the ECO, and its hold column is the capture-mode
 miss at SS; signoff-4 signs off route-4 after the ECO, and its hold column
 is the shift-mode figure at FF.
+
+ir-floor-1 found the own drop check's zero-load figure to be the solver's
+own power (51.6 mW from the session's activity), added to the powers that
+the check sets; on signoff-4's database the check of commit 0c93c80, which
+takes each case against its zero-load solve, reads 2.04% VDD and 2.22% VSS
+at 1.25 times the functional peak and 0.69% and 0.62% in shift.
