@@ -105,7 +105,7 @@ forwards issue then.
 A forwarding stream could starve another command in the same bank. Take a
 queue holding X0, X1, D, X2, X3 and X4, all X for one context. X0 reads, X1
 forwards, and from then on WRITE always holds an X, so D never finds the port
-free while the links keep sending X. We bound this: once the oldest entry is
+free while the links keep sending X. The queue bounds this: once the oldest entry is
 blocked only by the port, at most two younger entries may forward past it.
 Then forwarding stops, the port frees two cycles later, and the oldest entry
 reads.
@@ -127,7 +127,7 @@ head or second entry         2.920   3.024   3.095   3.139   3.166
 ============================ ======= ======= ======= ======= =======
 
 Head-only dispatch meets 3.0 at depth 6 by about 1%, and the bench's
-workload window fell below 3,000 on 3 of 100 seeds. We therefore let a port
+workload window fell below 3,000 on 3 of 100 seeds. A port therefore may
 dispatch its second buffered command when its head's bank queue is full and
 the second command's bank has room. The second command always goes to a
 different bank from the head, so a context never sees its commands reordered.

@@ -1,7 +1,7 @@
 drop-1: static drop of the grid on the floorplan
 ================================================
 
-Our own resistive model of the VDD and VSS grid (``make drop``, 12 s), on
+The project's own resistive model of the VDD and VSS grid (``make drop``, 12 s), on
 ``build/fre/3_pdn.odb`` of ``place-1``'s inputs, before placement. Each macro
 draws 6 mW on its footprint in functional mode and 0.3 mW in shift, and the
 logic power is spread over the core rows. The bump array is one 50 um

@@ -1,11 +1,11 @@
 ir-final-1: static drop of the routed grid from measured activity
 =================================================================
 
-We ran ``make ir-final`` on the ``route-2`` database (``6_final.odb``, its
+``make ir-final`` ran on the ``route-2`` database (``6_final.odb``, its
 netlist ``6_final.v`` and ``6_route.spef``, the last full routed pass) with
 the bump list that route-2's grid stage wrote (``IR_BUMPS`` set to route-2's
 ``bumps.toml``, the same list as sign-off run signoff-1 used). The check now
-solves the grid with OpenROAD's ``analyze_power_grid`` instead of our own
+solves the grid with OpenROAD's ``analyze_power_grid`` instead of the project's own
 resistor model, and takes the cell power from simulated activity instead of a
 flat activity. It took 763 s on two threads and fails on the functional case
 of both rails.
@@ -16,8 +16,8 @@ How the figures are made
 The bench's workload test (seed 1, all four command links at full rate over
 every bank) runs with Verilator on the final netlist, with the cells'
 functions from the TT Liberty files and the bench's own macro model, at zero
-delay. It passes there with 3,115 commands in 1000 cycles, as on the RTL. We
-dump the nets over core cycles 2,300 to 4,300, inside the 4,000 cycles over
+delay. It passes there with 3,115 commands in 1000 cycles, as on the RTL. The
+nets are dumped over core cycles 2,300 to 4,300, inside the 4,000 cycles over
 which the bench measures its throughput. For shift, a small bench fills all
 sixteen chains with an alternating pattern and dumps 200 cycles of
 ``scan_clk`` at 4 ns, and every ``scan_out`` must toggle on every cycle of
@@ -73,7 +73,7 @@ The report's lines::
    shift    VDD      10.30       1.47   3.0%   10.32 mV at  213.03   96.93 um M1   ok
    shift    VSS       9.17       1.31   3.0%    9.17 mV at  213.08  116.10 um M1   ok
 
-Our previous model gave 3.33% VDD and 3.08% VSS at 103.75 mW, and 1.25% and
+The previous own model gave 3.33% VDD and 3.08% VSS at 103.75 mW, and 1.25% and
 1.11% in shift with the flops alone. Shift now counts the clock trees and the
 logic that the toggling flops drive, so it is higher, and still half the
 limit.
@@ -92,17 +92,17 @@ under the pads.
 Comparison with sign-off
 ------------------------
 
-At sign-off's workload power (100 mW, 71.1 mW of it macros) our solver gives
+At sign-off's workload power (100 mW, 71.1 mW of it macros) this check gives
 2.91% and 3.29%, where sign-off's ``ir`` check gave 2.25%. The power agrees:
 the bench workload at TT gives 29.65 mW of logic against sign-off's 28.9 mW,
 and 9.25 mW of clock against 9.2 mW. The difference is therefore in the model
-of the grid, the sources or the placement of the current, which we did not
-look into on sign-off's side. Our worst nodes are M1 rails in logic, 18 nm
+of the grid, the sources or the placement of the current, which was not
+looked into on sign-off's side. This check's worst nodes are M1 rails in logic, 18 nm
 wide and fed through the V1 to V4 stacks every 5.4 um, and both worst points
 carry logic current, not macro current. A model that spreads the logic
-evenly, as our floorplan model does, gives 1.89% and 2.48% at 91.75 mW on the
+evenly, as the floorplan model does, gives 1.89% and 2.48% at 91.75 mW on the
 same grid, so the placement of the logic current alone can account for a gap
-of this size. We take the 1.25 times figure as the one to act on, because it
+of this size. The 1.25 times figure is the one to act on, because it
 follows the cells' own power and the extracted grid.
 
 Sensitivity, on the functional case: a 4 um source square instead of 2 um
@@ -112,12 +112,12 @@ lowers the drop by 0.2 mV on both rails, and M8 and M9 at the flow's
 Open points
 -----------
 
-Both functional rails are over 3%, VDD by 0.5 mV and VSS by 3.2 mV. We did
-not change the grid. The excess sits in the logic channels of the macro band
+Both functional rails are over 3%, VDD by 0.5 mV and VSS by 3.2 mV. The grid
+was not changed. The excess sits in the logic channels of the macro band
 (y 39 to 123 um), where the M6 straps run at half density and the M1 and M2
-rails are fed only by the core M5 straps at 5.4 um. We would try M5 straps at
+rails are fed only by the core M5 straps at 5.4 um. The next trial would be M5 straps at
 2.7 um in those channels and along the west and east ends of the band, with
-this check on a copy of the grid, before choosing between M5 and M6. We have
+this check on a copy of the grid, before choosing between M5 and M6. There is
 no breakdown of the drop by layer, so that choice is not backed by a figure
 yet.
 

@@ -3,8 +3,8 @@ ir-grid-1: where the own drop check's figure comes from
 
 ir-final-1 put the functional drop at 3.07% VDD and 3.46% VSS, over the 3%
 limit, and 2.91% and 3.29% at sign-off's 100 mW, where sign-off's ``ir``
-check gives 2.25%. Before changing the grid we wanted to know which layers
-carry the drop and why the two solvers disagree. We ran OpenROAD's
+check gives 2.25%. Before a grid change, this run asks which layers
+carry the drop and why the two solvers disagree. It ran OpenROAD's
 ``analyze_power_grid`` in short sessions on route-2's routed database with
 the cell powers of ir-final-1's workload window (written once from the
 SPEF and VCD session, times 1.25, 56,928 cells) and 7.5 mW a macro, 91.4 mW
@@ -42,13 +42,13 @@ Every extra 91.4 mW adds 11.3 mV on VDD and 13.1 to 13.2 mV on VSS in
 both kinds of session, and the intercept is the floor (7.3 mV and 8.6 mV
 with SPEF and VCD loaded, against a measured 7.22 mV and 8.48 mV). The
 session of ``make ir-final`` loads the SPEF and VCD at TT, the case with the
-highest floor. We did not find the source of this current. Its size follows
-what the session has loaded, not the powers we set, and without an SDC the
-solver gave 116 mV of average drop at the same powers, so we treat it as a
+highest floor. This run did not find the source of this current. Its size follows
+what the session has loaded, not the powers that were set, and without an SDC the
+solver gave 116 mV of average drop at the same powers, so this record treats it as a
 property of the tool. Taking the floor out of ir-final-1's figures leaves 13.0 mV (1.86%)
 on VDD and 14.6 mV (2.09%) on VSS at 1.25 times the peak (figures below),
-which is close to sign-off's 2.25% at 100 mW. This is our
-best explanation of the gap to sign-off, and it is an estimate: the floor
+which is close to sign-off's 2.25% at 100 mW. This is the
+best explanation found of the gap to sign-off, and it is an estimate: the floor
 and the load do not add exactly at one node, since the worst node moves.
 
 Setting every activity to zero (``set_power_activity -global -activity
@@ -75,7 +75,7 @@ Without it the functional case would read 13.0 mV (1.86%) and 14.6 mV
 Which layers carry the drop
 ---------------------------
 
-We halved one layer's resistance at a time in the SDC-only session at SS
+One layer's resistance at a time was halved in the SDC-only session at SS
 (base 15.9 mV and 19.0 mV):
 
 =========== =========== =========== ============================
@@ -104,7 +104,7 @@ Channel straps
 --------------
 
 ir-final-1's map showed the channels between the macro pairs as the hot
-band, so we tried extra M5 pairs halfway between the core ones over every
+band, so extra M5 pairs were tried halfway between the core ones over every
 channel and over both end bands of the macro row (2 or 3 pairs in each of
 six spans, ``pdn_grid.tcl``), on pass-3's clock database with its own bump
 list (6 pads a rail) and route-2's cell powers matched by name (55,323
@@ -120,8 +120,8 @@ extra M5 in spans   15.3 mV     16.1 mV
 The worst VDD node moved from the west band (11.8, 80.2 um) to the east
 edge (229.8, 75.3 um) and the worst VSS node from the channel between
 banks 2 and 3 (83.7, 76.7 um) to the west band (5.0, 65.9 um), at the same
-drop. The channel straps take 0.5 mV off VDD and nothing off VSS, so we
-did not put them in the flow. pass-3's outline with 6 pads a rail reads no
+drop. The channel straps take 0.5 mV off VDD and nothing off VSS, so they
+were not put in the flow. pass-3's outline with 6 pads a rail reads no
 worse than route-2's (15.8 and 16.0 mV against 15.9 and 19.0 mV in the same
 kind of session), although the cell powers are route-2's and only
 approximately placed.
@@ -129,8 +129,8 @@ approximately placed.
 What was not done
 -----------------
 
-We did not try a blanket change (M5 at 2.7 um everywhere, wider M8 and
+No blanket change was tried (M5 at 2.7 um everywhere, wider M8 and
 M9), since the sensitivity table shows no single layer that would take the
-3.46% under 3% alone. We did not run ``make ir-final`` with the floor case
+3.46% under 3% alone. ``make ir-final`` was not run with the floor case
 on a routed database of the fixed outline in this run. The source of the
 solver's floor is unknown.

@@ -85,5 +85,5 @@ Also seen
   fails for the 2.5 ns switch, as it must.
 * The project's drop script on this database gives 2.57% VDD and 3.05% VSS
   at 1.25 times the functional peak (logic and macros) and 1.31% / 1.11% in
-  shift, so the functional VSS figure is over the 3% target by our own
-  model, while sign-off's ir check at its workload power gives 2.21%.
+  shift, so the functional VSS figure is over the 3% target by the project's
+  own model, while sign-off's ir check at its workload power gives 2.21%.

@@ -121,7 +121,7 @@ one-skipped-pulse variant passes because its model has no scan-enable wire
 delay, so it does
 not show the tester-window case that two skipped pulses fix. In shift and
 capture the timer drops the rising CLK to GCLK arc of every ICG whose SE is
-held at 1, so our own clock check holds the clock-mux selects at their pins
+held at 1, so the project's own clock check holds the clock-mux selects at their pins
 instead of the ports; sign-off times those registers itself. The same
 effect gives the ECO's shift pass false hold misses of up to 862 ps, so
 that pass mends SI pins only, and its 54 delay cells on 18 SI pins on
@@ -175,7 +175,7 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make model` | the Murphi models and their counterexample cases |
 | `make ci` | what CI runs |
 
-Each check of our own has a fault target (`make reset-sim-fault`,
+Each of the project's own checks has a fault target (`make reset-sim-fault`,
 `reset-sim-final-fault`, `check-clocks-fault`, `check-cells-fault`,
 `views-fault`, `ir-final-fault`, `hold-classes-fault`)
 that must fail on a bad input. The sign-off command is not ours and is not
