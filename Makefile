@@ -353,7 +353,7 @@ hold-classes-fault:
 # Full sign-off from the sources: every stage, the hand-off views, the
 # project's own checks and the sign-off command in every mode and corner.
 # Each step runs even when an earlier one fails, and any failure fails the
-# target. Our own checks run one after another on two threads each, beside
+# target. The own checks run one after another on two threads each, beside
 # the sign-off command, and their output goes to build/signoff/own_checks.log.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
