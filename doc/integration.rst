@@ -5,9 +5,9 @@ These notes are for the DPU top owner who places four ``fre`` blocks, one per
 core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
-Unless a figure says otherwise, it comes from the ``route-4`` database after
-its ECO, as signed off in ``signoff-4`` (run records ``route-4`` and
-``signoff-4``). The tables of clock arrivals and
+Unless a figure says otherwise, it comes from the database of release 1.0,
+built and signed off by one ``make signoff`` from an empty build folder in
+run ``signoff-5`` (run records ``signoff-5`` and ``release-1.0``). The tables of clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -87,8 +87,9 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-4`` the
-worst difference over the 108 arcs was 0.1 ps, for example:
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-5`` the
+worst difference over the 108 arcs was 0.02 ps (the table rounds to 0.1 ps),
+for example:
 
 ====== ================ ======================= ========== ==========
 Corner Port             Arc                     Block (ps) Model (ps)
@@ -104,7 +105,7 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` in ``signoff-4``. The SRAM clock pins are left
+from ``make views`` in ``signoff-5``. The SRAM clock pins are left
 out, because the tree clocks them 40 to 80 ps ahead of their flops by design.
 
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
@@ -158,7 +159,7 @@ the check of the views holds the SS offsets to 1000 +- 100 ps.
 Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
 group, and the chain file lists every flop in order. The check of the views
 requires sixteen chains whose ports exist in the netlist, whose lengths add up
-to the 9,609 scan flops of ``route-4``, and whose every flop sits in the clock
+to the 9,609 scan flops of ``signoff-5``, and whose every flop sits in the clock
 tree of its chain's group. The chains pass through ``SDFH`` flops, which have
 only an inverted output, so a bit is inverted once for every flop that it
 passes. The tester computes the polarity of each position from the chain
@@ -195,25 +196,28 @@ of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
 The top connects to the block's VDD and VSS pins on M9 under those pads. The
 analysis takes the array at its worst alignment to the block, found by the
 power grid stage, so the figures hold for any offset of a 50 um checkerboard.
-For ``route-4`` that worst case put the array at 40, 40 um from the block's
+For ``signoff-5`` that worst case put the array at 40, 40 um from the block's
 origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 ``ir/`` of the views). A sparser array, or one that puts a single rail's
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-4`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-5`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS
 =================================== ========== ==========
 sign-off's workload, 99.3 mW        2.13%      2.31%
-1.25 times the functional peak      3.34%      3.59%
-shift, every flop toggling          1.42%      1.30%
+1.25 times the functional peak      2.04%      2.22%
+shift, every flop toggling          0.69%      0.62%
 =================================== ========== ==========
 
-The first row is sign-off's ``ir``, the others the project's own check, whose
-solver reports 1.31% and 1.37% with no load at all. The functional case is
-over the share on both rails and is still open.
+The first row is sign-off's ``ir``, the others the project's own check
+(``make ir-final``), which takes the powers from the measured activity of
+the workload run and of the full-toggle shift pattern, each case against
+the solver's zero-load solve in the same session. At sign-off's 100 mW the
+own check reads 1.94% and 2.14%, 0.2 points under sign-off's figure; the
+top should budget with the larger of the two.
 The maps of both modes and both rails go into ``ir/`` of the views.
 
 Link resets

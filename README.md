@@ -10,25 +10,38 @@ every flop is on one of sixteen scan chains in four staggered shift-clock
 groups. The block is one flat level, `fre`, in ASAP7 at 1.0 GHz at the SS
 corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
-![Routed fre without its supply nets](runs/route-4/final_signal.png)
+![Routed fre without its supply nets](runs/signoff-5/final_signal.png)
 
-The picture is the routed block of `route-4` after its ECO, at the fixed outline (231.768
-x 165.510 um) with the supply nets hidden: the row of eight SRAMs across the
-middle with the M4 and M5 wiring of the channels between the macro pairs,
-the cell bands north and south of the row, the command pins on the west
-edge, the verdict pins on the east, the ring on the north and the scan ports
-on the south. The clock nets alone are in `runs/route-4/final_clock.png`.
+The picture is the routed block of release 1.0 (`signoff-5`) after its
+ECO, at the fixed outline (231.768 x 165.510 um) with the supply nets
+hidden: the row of eight SRAMs across the middle with the M4 and M5 wiring
+of the channels between the macro pairs, the cell bands north and south of
+the row, the command pins on the west edge, the verdict pins on the east,
+the ring on the north and the scan ports on the south. The clock nets alone
+are in `runs/signoff-5/final_clock.png`.
 
-The sign-off command gives SIGNOFF PASS on the `route-4` database after its
-ECO (run `signoff-4`; RTL 49523be, flow of commit 0159289): setup, hold,
-slew, grid, drop, DRC, LVS, equivalence, the bench on the final netlist and
-every other check pass in every mode at SS, TT and FF. One target that the
-command does not measure is still missed: the project's own drop check at
-1.25 times the functional peak reads 3.34% VDD and 3.59% VSS against 3%, a
-miss listed in `signoff/pending`. Every other own check passes on the same
-database. The database was built by `make finish`, resumed twice after
-fixes to the ECO stage (`route-4`), not yet by one `make signoff` from an
-empty build folder.
+The block is signed off. One `make signoff` from a clean checkout of commit
+9f7e787 with an empty build folder rebuilt every stage to GDS through the
+ECO stage and gave SIGNOFF PASS at `fre` (run `signoff-5`; RTL 49523be):
+setup, hold, slew, grid, drop, DRC, LVS, equivalence, the bench on the
+final netlist and every other check pass in every mode at SS, TT and FF,
+`signoff/pending` is empty, and every project check passes on the same
+database. `signoff run signoff/fre.toml --release` on that build gave
+SIGNOFF PASS too (run `release-1.0`).
+
+## Release 1.0
+
+Release 1.0 is commit 9f7e787. From a clean checkout of it with an empty
+build folder, `make signoff THREADS=8` rebuilt every stage to GDS and gave
+SIGNOFF PASS (run `signoff-5`), and `signoff run signoff/fre.toml
+--release` on the same build gave SIGNOFF PASS too (run `release-1.0`);
+both are recorded in `runs/`. Every figure in this README was compared with
+those runs. Commits after 9f7e787 change only records and documents.
+
+Known limits of the release: the SRAM has a typical-only timing view under
+a 10% derate, so the SS timing figures are estimates, and the drop figures
+rest on the macros' stated power; the weaknesses listed under "What is
+closed and what is open" stay.
 
 ## RTL freeze
 
@@ -39,34 +52,34 @@ review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures of the routed block come from `route-4` after its ECO and
-`signoff-4` (RTL 49523be, flow of commit 0159289) unless the row names
-another run.
+Figures of the routed block come from `signoff-5`, the release build: one
+`make signoff` at commit 9f7e787 from an empty build folder (RTL 49523be),
+unless the row names another run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-4` (bench `+test=workload +seed=1`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-4` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-4` |
-| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +7.6 ps (func, SS) | `signoff-4` |
-| Hold, every mode, SS, TT and FF | met | met; worst +0.1 ps (shift, FF), +8.3 ps (func, FF), +11.6 ps (capture, SS) | `signoff-4` |
-| Clock-pin slew at TT | 60 ps | met | `signoff-4` |
-| Data slew at SS | 320 ps (Liberty) | met | `signoff-4` |
-| Core-clock skew at SS | 80 ps | 65.2 ps (368.2 to 433.4 ps) | `signoff-4` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 39.8, 56.8, 34.7, 41.3 ps | `signoff-4` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 1054.7, 954.2, 980.3 ps; ring flops -3.9 ps from group 1 | `signoff-4` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 11.05% | `signoff-4` (`make check-cells`) |
-| Hold buffers | under 8% of cell area | 7.36% (11,110 cells); 7.39% with the ECO's 54 delay cells, which the check does not count | `signoff-4` (`make check-cells`) |
-| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.9%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-4` (`make check-cells`) |
-| Static IR drop, sign-off workload | 3% per rail | 2.13% VDD, 2.31% VSS at 99.3 mW | `signoff-4` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 3.34% VDD, 3.59% VSS (own check, measured activity; the solver's zero-load floor is 1.31% and 1.37% of it) | `signoff-4` (`make ir-final`) |
-| Static IR drop, shift | 3% per rail | 1.42% VDD, 1.30% VSS (own check, all chains toggling) | `signoff-4` (`make ir-final`) |
-| DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 71,508 markers in 17 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-4`, `route-4` |
-| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-4` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-4` (`make reset-sim`, `make reset-sim-final`) |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-4` |
-| Coverage | 90% lines and branches | passes, 1 of 250 points excluded with its reason | `signoff-4` |
-| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 57,303 after it (1,864 tree cells, 4,773 hold buffers); 63,704 routed after the ECO (1,864 tree cells, 11,110 hold buffers and 54 delay cells) | `pass-3`, `route-4`, `signoff-4` |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-5` (bench `+test=workload +seed=1`) |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-5` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-5` |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +7.6 ps (func, SS) | `signoff-5` |
+| Hold, every mode, SS, TT and FF | met | met; worst +0.1 ps (shift, FF), +8.3 ps (func, FF), +11.6 ps (capture, SS) | `signoff-5` |
+| Clock-pin slew at TT | 60 ps | met | `signoff-5` |
+| Data slew at SS | 320 ps (Liberty) | met | `signoff-5` |
+| Core-clock skew at SS | 80 ps | 65.2 ps (368.2 to 433.4 ps) | `signoff-5` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 39.8, 56.8, 34.7, 41.3 ps | `signoff-5` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1054.7, 954.2, 980.3 ps; ring flops -3.9 ps from group 1 | `signoff-5` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 11.05% | `signoff-5` (`make check-cells`) |
+| Hold buffers | under 8% of cell area | 7.39% (11,110 hold buffers and the ECO's 54 delay cells) | `signoff-5` (`make check-cells`) |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.9%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-5` (`make check-cells`) |
+| Static IR drop, sign-off workload | 3% per rail | 2.13% VDD, 2.31% VSS at 99.3 mW | `signoff-5` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 2.04% VDD, 2.22% VSS (own check, measured activity) | `signoff-5` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 0.69% VDD, 0.62% VSS (own check, all chains toggling) | `signoff-5` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 71,508 markers in 17 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-5` |
+| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-5` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-5` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-5` |
+| Coverage | 90% lines and branches | passes, 1 of 250 points excluded with its reason | `signoff-5` |
+| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 57,303 after it (1,864 tree cells, 4,773 hold buffers); 63,704 routed after the ECO (1,864 tree cells, 11,110 hold buffers and 54 delay cells) | `pass-3` (placed, after the tree), `signoff-5` (synthesized, routed; placed 50,663, 1,864 tree cells and 4,773 hold buffers again) |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -76,65 +89,65 @@ table of all runs in `runs/README.rst`.
 ## What is closed and what is open
 
 Closed: the specification, the full-size RTL (frozen), the models and the
-testbench; synthesis, floorplan, grid, scan, placement, clock trees and
-routing of the full design at the fixed outline, rebuilt from an empty
-build folder with the same figures (`route-3`, `route-4`); the GDS and the
-hand-off views (`make views`: LEF abstract, netlist, SPEF, one SDC per
-mode, Liberty at SS, TT and FF, each corner in a session of its own, the
-scan chain and group files and the drop maps), read back in `signoff-4`;
-and the project's own checks, each seen to fail on a bad input (`make
-reset-sim-fault`, `check-clocks-fault`, `check-cells-fault`, `views-fault`,
-`ir-final-fault`, `hold-classes-fault`, and the 2.5 ns switch in the scan
-simulation). On the `route-4` database after its ECO, setup and hold are met in every
-mode and corner, and so are slew, the clock targets, the grid, sign-off's
-drop, routing, DRC, LVS and the outline. The ECO stage repairs hold in
-capture and shift from the input ports, buffers a long data net that the
-earlier repairs missed, and moves the clock stage's leaf-slew buffers up
-their branches, which took the core-clock skew from 83.1 to 65.2 ps.
+testbench; synthesis, floorplan, grid, scan, placement, clock trees,
+routing and the ECO stage of the full design at the fixed outline, rebuilt
+by one `make signoff` from an empty build folder (`signoff-5`) with the
+same figures as the stage-by-stage build before it (`route-4`,
+`signoff-4`); the GDS and the hand-off views (`make views`: LEF abstract,
+netlist, SPEF, one SDC per mode, Liberty at SS, TT and FF, each corner in a
+session of its own, the scan chain and group files and the drop maps), read
+back in `signoff-5`; and the project's own checks, each seen to fail on a
+bad input (`make reset-sim-fault`, `reset-sim-final-fault`,
+`check-clocks-fault`, `check-cells-fault`, `views-fault`, `ir-final-fault`,
+`ir-final-linearity-fault`, `hold-classes-fault`, and the 2.5 ns switch in
+the scan simulation). Setup and hold are met in every mode and corner, and
+so are slew, the clock targets, the grid, both drop analyses in both modes,
+routing, DRC, LVS and the outline. The ECO stage repairs hold in capture
+and shift from the input ports, buffers a long data net that the earlier
+repairs missed, and moves the clock stage's leaf-slew buffers up their
+branches, which took the core-clock skew from 83.1 to 65.2 ps.
 
-Open:
+Open: nothing is listed in `signoff/pending`. The known weaknesses below
+stay.
 
-- The own drop at 1.25 times the functional peak, 3.34% VDD and 3.59% VSS
-  against 3% (in `signoff/pending`), hot in the west band far from the
-  bumps of each rail. The same solver reports 1.31% and 1.37% with no load
-  at all, and at sign-off's workload power it gives 3.24% and 3.50% where
-  sign-off's `ir` gives 2.13% and 2.31%, so about 1.3 points of the own
-  figure are the solver's floor, whose source is not found. No grid change
-  has been made. Before the clock-tree cells were connected to the
-  supplies (`signoff-2`) the same check read 2.79% and 2.56%.
-- `signoff-4` ran the steps of `make signoff` on the finished database
-  (`runs/signoff-4`), not `make signoff` from an empty build folder, so the
-  one-command rebuild to GDS through the ECO is shown only stage by stage
-  (`route-4`).
-- Release 1.0 has not been made.
+Known weaknesses:
 
-Known weaknesses: bank 0's idle flag held high at the BIST controller
-survives in the bench. The drain also waits for every queue slot to come
-home, which happens only after the bank's last command has written its
-record, so the stuck flag just starts the march two core cycles early while
-that verdict is still on its way to the east buffer. The documents give no
-exact drain time, so no check at the ports can tell the two apart. A shift
-delay tap stuck high is caught by the test-mode pause of the reset test,
-because its group is then clocked when `scan_en` rises, but a tap stuck low
-or a wrong delay is seen only by the scan simulation. The scan simulation's
-one-skipped-pulse variant passes because its model has no scan-enable wire
-delay, so it does
-not show the tester-window case that two skipped pulses fix. In shift and
-capture the timer drops the rising CLK to GCLK arc of every ICG whose SE is
-held at 1, so the project's own clock check holds the clock-mux selects at their pins
-instead of the ports; sign-off times those registers itself. The same
-effect gives the ECO's shift pass false hold misses of up to 862 ps, so
-that pass mends SI pins only, and its 54 delay cells on 18 SI pins on
-`route-4` may be spent on false misses (`runs/route-4`). Shift hold at FF
-passes with only 0.1 ps to spare. The cell check counts hold buffers by
-their `hold<n>` names, so the ECO's 54 delay cells are not in its 7.36%
-(7.39% with them). The reset
-simulation runs one reset sequence, on the RTL and on the routed netlist at
-zero delay. The hold buffers are 17% of the routed cells, most of them
-from the route stage's 20 ps hold margin, where extraction moved hold by
--8.5 ps. Re-stitching the chains by clock leaf halves the clock stage's hold
-buffers (`restitch-1`) but is not in the flow yet. The timing models carry
-no OCV beyond the 5% derates.
+- Bank 0's idle flag held high at the BIST controller survives in the
+  bench. The drain also waits for every queue slot to come home, which
+  happens only after the bank's last command has written its record, so
+  the stuck flag just starts the march two core cycles early while that
+  verdict is still on its way to the east buffer. The documents give no
+  exact drain time, so no check at the ports can tell the two apart.
+- A shift delay tap stuck high is caught by the test-mode pause of the
+  reset test, because its group is then clocked when `scan_en` rises, but a
+  tap stuck low or a wrong delay is seen only by the scan simulation.
+- The scan simulation's one-skipped-pulse variant passes because its model
+  has no scan-enable wire delay, so it does not show the tester-window case
+  that two skipped pulses fix.
+- In shift and capture the timer drops the rising CLK to GCLK arc of every
+  ICG whose SE is held at 1, so the project's own clock check holds the
+  clock-mux selects at their pins instead of the ports; sign-off times
+  those registers itself. The same effect gives the ECO's shift pass false
+  hold misses of up to 862 ps, so that pass mends SI pins only, and its 54
+  delay cells on 18 SI pins may be spent on false misses (`runs/route-4`).
+- Shift hold at FF passes with only 0.1 ps to spare.
+- The reset simulation runs one reset sequence, on the RTL and on the
+  routed netlist at zero delay.
+- The hold buffers are 17% of the routed cells, most of them from the
+  route stage's 20 ps hold margin, where extraction moved hold by -8.5 ps.
+  Re-stitching the chains by clock leaf halves the clock stage's hold
+  buffers (`restitch-1`) but is not in the flow.
+- The timing models carry no OCV beyond the 5% derates, and the SRAM has a
+  typical view only, under a 10% derate, so every SS figure is an
+  estimate.
+- The own drop check takes each case against the solver's zero-load solve
+  in the same session, since the solver adds its own power from the loaded
+  activity to the powers that the check sets (`ir-floor-1`). That rests on
+  the solve being linear, which the check tests on every run with a case at
+  half power (within 0.001 mV on `signoff-5`). At sign-off's 100 mW the own
+  check reads 1.94% VDD and 2.14% VSS where sign-off's `ir` reads 2.13% and
+  2.31%; the 0.2-point gap is not explained. The activity comes from a
+  zero-delay simulation, so glitch power is not in either mode's figure.
 
 ## Outline at 53%
 
@@ -146,7 +159,7 @@ at 53%. `make check-floorplan` holds the placed block to 51.2% within one
 point (before the clock trees and hold buffers) and `make check-cells` the
 routed one to 53% within one point, both to the fixed outline. Pass-3 reads
 51.2% placed and 52.9% after the clock stage, and the routed block of
-`route-4` 53.9%, near the upper edge, because the route stage's hold repair
+`signoff-5` 53.9%, near the upper edge, because the route stage's hold repair
 added 6,228 buffers (`runs/route-3`).
 
 ## Building
@@ -177,8 +190,8 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 Each of the project's own checks has a fault target (`make reset-sim-fault`,
 `reset-sim-final-fault`, `check-clocks-fault`, `check-cells-fault`,
-`views-fault`, `ir-final-fault`, `hold-classes-fault`)
-that must fail on a bad input. The sign-off command is not ours and is not
+`views-fault`, `ir-final-fault`, `ir-final-linearity-fault`,
+`hold-classes-fault`) that must fail on a bad input. The sign-off command is not ours and is not
 wrapped or tested here.
 
 The test command, run by `.ci/run`, is `make ci`: `signoff run
