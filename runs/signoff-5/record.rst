@@ -79,6 +79,19 @@ These equal ``signoff-4``'s but for shift setup at SS, +1.103 against
 +1.104 ns in that record, a difference in the last rounded digit. The
 shift hold at FF is +0.107 ps.
 
+The gate-level line, as the tool gave it::
+
+   PASS  gatesim      24 of 24 items passed, 1093 s
+
+Its items on the final netlist are ``final/test=workload,seed=1``,
+``latency,seed=2``, ``collide,seed=3``, ``backpressure,seed=4``,
+``reset,seed=5``, ``reset,seed=6,ring_period_ns=10.08``,
+``ring,seed=7,ring_period_ns=9.93``, ``bist,seed=3,ring_period_ns=9.948``,
+``bist,seed=9,sram_fault_bank=3,sram_fault_row=17``,
+``bist,seed=10,sram_fault_bank=6,sram_fault_row=255,ring_period_ns=10.05``,
+``random,seed=11`` and ``random,seed=12,ring_period_ns=9.96``, and the same
+twelve on the synthesized netlist.
+
 Bench figures, from the tool's figures line: 3,115 commands in 1000
 cycles, latency 9 cycles with spread 0, 15,622 commands and verdicts with
 none dropped, BIST 10,531 cycles.

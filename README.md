@@ -75,6 +75,7 @@ unless the row names another run.
 | Static IR drop, 1.25 x functional peak | 3% per rail | 2.04% VDD, 2.22% VSS (own check, measured activity) | `signoff-5` (`make ir-final`) |
 | Static IR drop, shift | 3% per rail | 0.69% VDD, 0.62% VSS (own check, all chains toggling) | `signoff-5` (`make ir-final`) |
 | DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 71,508 markers in 17 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-5` |
+| BIST on the final netlist | passes, fault-injected runs included | `PASS  gatesim      24 of 24 items passed`: `final/test=bist,seed=3`, `final/test=bist,seed=9,sram_fault_bank=3,sram_fault_row=17` and `final/test=bist,seed=10,sram_fault_bank=6,sram_fault_row=255` among them, and the same runs on the synthesized netlist | `signoff-5` |
 | Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-5` (`make scan-sim-final`) |
 | Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-5` (`make reset-sim`, `make reset-sim-final`) |
 | Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-5` |
