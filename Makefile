@@ -16,7 +16,7 @@ SDC = flow/sdc/fre_flow.sdc flow/sdc/fre_common.sdc flow/sdc/fre_links.sdc
 # skipped by the rerun).
 .DELETE_ON_ERROR:
 
-.PHONY: ir-final-linearity-fault all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
+.PHONY: check-floorplan-fault ir-final-linearity-fault all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
 
 all: place
 
@@ -51,7 +51,9 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/stamps/place
 
 # clock trees, routing and finish
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl
+# The clock stage also re-stitches the chains by clock leaf and writes
+# 5_scan_chains.txt, the chain order of every later stage and check.
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan.tcl flow/scan_reorder.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_cts.log flow/cts.tcl
 
 route: $(BUILD_DIR)/6_route.odb
@@ -60,10 +62,11 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/route.tcl
 
 # repair with extracted parasitics and an incremental route
 eco: $(BUILD_DIR)/6_eco.odb
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/eco_leakage.tcl flow/eco_route.tcl scripts/eco_route.sh
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco.log flow/eco.tcl
 	ECO_PASS=capture $(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_capture.log flow/eco.tcl
 	ECO_PASS=shift $(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_shift.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_leakage.log flow/eco_leakage.tcl
 	scripts/eco_route.sh
 
 finish: $(BUILD_DIR)/6_final.odb
@@ -105,7 +108,7 @@ export views_fault_tcl
 views-fault:
 	rm -rf $(FAULT_DIR)/views
 	mkdir -p $(FAULT_DIR)/views/reports
-	for file in 6_final.odb 6_final.v 6_final.gds 6_route.spef 6_eco.spef scan_chains.txt; do \
+	for file in 6_final.odb 6_final.v 6_final.gds 6_route.spef 6_eco.spef 5_scan_chains.txt; do \
 	  if [ -f $(BUILD_DIR)/$$file ]; then ln -s $(abspath $(BUILD_DIR))/$$file $(FAULT_DIR)/views/$$file; fi; \
 	done
 	cp -r $(VIEWS_DIR) $(FAULT_DIR)/views/views
@@ -221,8 +224,32 @@ check-cells-fault:
 	  echo "check-cells-fault: FAIL, the cell check did not find the SLVT cells"; exit 1; \
 	fi
 
-check-floorplan: $(BUILD_DIR)/4_place.odb
+# The placed database with the placement stitch, then the clock stage's
+# database with its re-stitched chains, which must keep each chain's flops,
+# ends and group.
+check-floorplan: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
+	CHECK_DB=$(BUILD_DIR)/5_cts.odb $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan_cts.log flow/check_floorplan.tcl
+
+# The floorplan check must fail on a re-stitched chain file with two bad
+# edits: chain 5's second and third flops swapped, so two SI pins are fed
+# from other flops than the file says, and chain 9's first and second flops
+# swapped, so the chain no longer starts at the placed port hop.
+check-floorplan-fault: $(BUILD_DIR)/5_cts.odb
+	mkdir -p $(FAULT_DIR)/floorplan
+	awk '/^chain / { chain = $$2; position = 0; print; next } \
+	  chain != "" && NF == 1 && $$1 !~ /^#/ { position++; \
+	    if ((chain == 5 && position == 2) || (chain == 9 && position == 1)) { held = $$0; next } \
+	    print; if ((chain == 5 && position == 3) || (chain == 9 && position == 2)) print held; next } \
+	  { print }' $(BUILD_DIR)/5_scan_chains.txt > $(FAULT_DIR)/floorplan/5_scan_chains.txt
+	CHECK_DB=$(BUILD_DIR)/5_cts.odb CHAIN_FILE=$(FAULT_DIR)/floorplan/5_scan_chains.txt \
+	  $(OPENROAD) -log $(FAULT_DIR)/floorplan/check.log flow/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .* scan flops shift in from the flop or port before them' $(FAULT_DIR)/floorplan/check.log \
+	  && grep -q '^FAIL  every chain keeps its first and last flop' $(FAULT_DIR)/floorplan/check.log; then \
+	  echo "check-floorplan-fault: the check failed on the swapped flops and the moved chain end, as it must"; \
+	else \
+	  echo "check-floorplan-fault: FAIL, the check passed a chain file with swapped flops"; exit 1; \
+	fi
 
 drop: $(BUILD_DIR)/3_pdn.odb
 	/usr/bin/python3 scripts/ir_drop.py $(BUILD_DIR)/3_pdn.odb
@@ -279,13 +306,27 @@ model:
 	command -v rumur >/dev/null || apt-get install -y rumur
 	$(MAKE) -C model check model
 
-ci:
+# CI steps, each a command of its own. Every step runs, even after one has
+# failed, and the summary counts the steps whose command exited with 0 and
+# those that did not, from their exit statuses; any failure fails the target.
+CI_STEPS = sources-and-bench reset-sim reset-sim-fault place check-floorplan check-floorplan-fault early
+.PHONY: ci-step-sources-and-bench
+ci-step-sources-and-bench:
 	signoff run signoff/fre.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) reset-sim
-	$(MAKE) reset-sim-fault
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  target=$$step; [ $$step = sources-and-bench ] && target=ci-step-$$step; \
+	  echo "ci: step $$step (make $$target)"; \
+	  if $(MAKE) $$target; then \
+	    passed=$$((passed + 1)); echo "ci: step $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: step $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -295,7 +336,7 @@ bumps: $(BUILD_DIR)/3_pdn.odb
 	{ echo "# Generated by scripts/ir_drop.py --place-bumps in the power grid stage; 'make bumps' copies it here."; cat $(BUILD_DIR)/bumps.toml; } > signoff/fre.bumps.toml
 
 # scan shift and capture simulation through every chain
-scan-sim: $(BUILD_DIR)/4_place.odb
+scan-sim: $(BUILD_DIR)/5_cts.odb
 	scripts/scan_sim.sh
 
 # four-state reset simulation of the RTL, and its fault runs

@@ -244,33 +244,50 @@ report [expr {$min_layer >= 1 && $max_layer >= $min_layer && $max_layer <= 7}] \
   "signal routing on levels $min_layer to $max_layer (within M1 to M7)"
 
 # scan chains
-# Chain c belongs to clock group c / 4. The chain file gives each chain a
-# line "chain C group G in scan_in[C] out scan_out[C] length N" followed by
-# its N flops, one a line.
-set chain_file $build_dir/scan_chains.txt
-if {![file exists $chain_file]} {
-  report [expr {!$is_placed}] \
-    [expr {$is_placed ? "$chain_file is missing on a placed database" : "no chain file yet on a floorplan"}]
-} else {
-  set handle [open $chain_file]
+# Chain c belongs to clock group c / 4. A chain file gives each chain a line
+# "chain C group G in scan_in[C] out scan_out[C] length N" followed by its N
+# flops, one a line. The placement stage writes scan_chains.txt; the clock
+# stage re-stitches the chains by clock leaf and writes 5_scan_chains.txt,
+# which every later stage and check reads. On a database with clock trees
+# that file is the one checked, and each of its chains must hold the same
+# flops as the placement's chain of that number, with the same first and
+# last flop, so that the port hops and the group stay as placed.
+proc read_chain_file {file_name} {
+  set handle [open $file_name]
   set chains {}
-  set listed {}
   foreach line [split [read $handle] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
     if {[regexp {^chain\s+(\d+)\s+group\s+(\d+)\s.*\mlength\s+(\d+)$} $line -> chain group length]} {
-      lappend chains [list $chain $group $length]
-      lappend listed 0
-    } elseif {[llength $listed] > 0} {
-      lset listed end [expr {[lindex $listed end] + 1}]
+      lappend chains [list $chain $group $length {}]
+    } elseif {[llength $chains] > 0} {
+      set entry [lindex $chains end]
+      lset chains end 3 [concat [lindex $entry 3] [list $line]]
+    } else {
+      error "$file_name: flop '$line' before the first chain line"
     }
   }
   close $handle
+  return $chains
+}
+
+set place_chain_file $build_dir/scan_chains.txt
+set chain_file [expr {$has_tree ? "$build_dir/5_scan_chains.txt" : $place_chain_file}]
+if {[info exists ::env(CHAIN_FILE)]} {
+  set chain_file $::env(CHAIN_FILE)
+}
+if {![file exists $chain_file]} {
+  report [expr {!$is_placed}] \
+    [expr {$is_placed ? "$chain_file is missing on a placed database" : "no chain file yet on a floorplan"}]
+} else {
+  set chains [read_chain_file $chain_file]
+  puts "      chain file $chain_file"
   report [expr {[llength $chains] == 16}] "[llength $chains] chains in $chain_file (16)"
   if {[llength $chains] > 0} {
     set lengths [lmap entry $chains {lindex $entry 2}]
+    set listed [lmap entry $chains {llength [lindex $entry 3]}]
     report [expr {$lengths eq $listed}] "every chain lists as many flops as its length"
     set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
     set shortest [tcl::mathfunc::min {*}$lengths]
@@ -291,6 +308,94 @@ if {![file exists $chain_file]} {
     report [expr {[lsort [array names per_group]] eq {0 1 2 3} &&
       [lsort -unique [lmap group [array names per_group] {set per_group($group)}]] eq 4}] \
       "four chains in each of the groups 0 to 3"
+
+    # against the placement stitch
+    if {$chain_file ne $place_chain_file} {
+      if {![file exists $place_chain_file]} {
+        report 0 "$place_chain_file is missing, so the re-stitched chains cannot be compared with it"
+      } else {
+        set placed_chains {}
+        foreach entry [read_chain_file $place_chain_file] {
+          dict set placed_chains [lindex $entry 0] $entry
+        }
+        set other_flops {}
+        set other_ends {}
+        set same_order 0
+        foreach entry $chains {
+          lassign $entry chain group length flops
+          if {![dict exists $placed_chains $chain]} {
+            lappend other_flops $chain
+            continue
+          }
+          lassign [dict get $placed_chains $chain] - placed_group - placed_flops
+          if {$group != $placed_group || [lsort $flops] ne [lsort $placed_flops]} {
+            lappend other_flops $chain
+          }
+          if {[lindex $flops 0] ne [lindex $placed_flops 0] || [lindex $flops end] ne [lindex $placed_flops end]} {
+            lappend other_ends $chain
+          }
+          if {$flops eq $placed_flops} {
+            incr same_order
+          }
+        }
+        report [expr {[llength $other_flops] == 0}] \
+          "every chain keeps the group and the flops of the placement stitch $other_flops"
+        report [expr {[llength $other_ends] == 0}] \
+          "every chain keeps its first and last flop, so the port hops stay as placed $other_ends"
+        puts "      $same_order of [llength $chains] chains in the placement's order"
+      }
+    }
+
+    # against the database: each SI pin is fed from the QN of the flop before
+    # it in the file, or from scan_in[c] for the first, through buffers only
+    set flop_names {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set flop_names [string map {\\ ""} [$inst getName]] $inst
+      }
+    }
+    set wrong_links {}
+    set linked 0
+    foreach entry $chains {
+      lassign $entry chain group length flops
+      set previous "scan_in\[$chain\]"
+      foreach name $flops {
+        if {![dict exists $flop_names $name]} {
+          lappend wrong_links "$name (no scan flop)"
+          set previous $name
+          continue
+        }
+        set net [[[dict get $flop_names $name] findITerm SI] getNet]
+        set source ""
+        for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+              set source [$bterm getName]
+            }
+            break
+          }
+          set driver_inst [$driver getInst]
+          if {![regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} {
+            set source [string map {\\ ""} [$driver_inst getName]]
+            if {[[$driver getMTerm] getName] ne "QN"} {
+              set source "$source/[[$driver getMTerm] getName]"
+            }
+            break
+          }
+          set net [[$driver_inst findITerm A] getNet]
+        }
+        if {$source ne $previous} {
+          lappend wrong_links "$name from '$source'"
+        } else {
+          incr linked
+        }
+        set previous $name
+      }
+    }
+    report [expr {[llength $wrong_links] == 0 && $linked == [dict size $flop_names]}] \
+      "$linked of [dict size $flop_names] scan flops shift in from the flop or port before them in the file\
+      [lrange $wrong_links 0 4]"
   }
 }
 

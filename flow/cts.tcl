@@ -405,6 +405,22 @@ puts "leaf slew: $slew_buffers buffers for [llength [concat {*}[dict values $slo
 incr balance_buffers $slew_buffers
 step_done "leaf slew"
 
+# scan re-stitch
+# The placement stitch orders each chain by location, before the trees
+# exist, so about three of four hops ran between flops on different leaf
+# nets (6,964 of 9,593 on pass-3), and each such hop paid the skew between
+# two leaves in hold buffers on its SI pin. Each chain is stitched again,
+# leaf by leaf, with the same flops, the same first and last flop and so the
+# same port hops and group. The chain file of this stage is the one that
+# every later consumer reads; the placement's file stays as it was written.
+# The new QN loads move functional setup, which the repair below mends.
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir scan_reorder.tcl]
+set restitched [scan_restitch]
+scan_write_restitched $restitched $build_dir/5_scan_chains.txt
+estimate_parasitics -placement
+step_done "scan re-stitch"
+
 # Repair keeps its hands off the clock muxes, the clock gates and the delay
 # line. The tree cells are locked once legal, so that the repair buffers
 # placed later cannot push them around and undo the balance.
@@ -550,6 +566,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "tree cells %d (%d for group balance), %.1f um2, %.1f%% of cell area" \
   $tree_cells $balance_buffers $tree_area [expr {100.0 * $tree_area / $cell_area}]]
+puts $report $::scan_restitch_summary
 puts $report [format "hold repair added %d cells, %.1f um2, %.2f%% of cell area (limit 8%%)" \
   $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 puts $report ""

@@ -289,8 +289,9 @@ proc scan_restitch {} {
   }
   lassign [scan_hop_figures $restitched] crossings wire
   set hops [expr {[tcl::mathop::+ {*}[lmap entry $chains {llength [lindex $entry 1]}]] - [llength $chains]}]
-  puts [format "scan re-stitch: %d of %d hops cross leaves, was %d, scan wire %.0f um, was %.0f um" \
+  set ::scan_restitch_summary [format "scan re-stitch: %d of %d hops cross leaves, was %d, scan wire %.0f um, was %.0f um" \
     $crossings $hops $crossings_before $wire $wire_before]
+  puts $::scan_restitch_summary
   return $restitched
 }
 

@@ -47,7 +47,7 @@ if {[catch {
   set ::env(VIEW_SPEF) $spef_file
 
   set inputs [list $build_dir/6_final.odb $build_dir/6_final.v $build_dir/6_final.gds \
-    $build_dir/scan_chains.txt $spef_file]
+    $build_dir/5_scan_chains.txt $spef_file]
   foreach file $inputs {
     if {![file exists $file]} {
       fail "$file is missing"
@@ -71,7 +71,7 @@ if {[catch {
     # GDS with the SRAMs as outlines. Files are copied by content, because
     # the build folder can hold links.
     set copies [list $build_dir/6_final.v fre.v $spef_file fre.spef $build_dir/6_final.gds fre.gds \
-      $build_dir/scan_chains.txt fre_scan_chains.txt]
+      $build_dir/5_scan_chains.txt fre_scan_chains.txt]
     foreach {from to} $copies {
       set step_start [clock milliseconds]
       copy_file $from $views_dir/$to

@@ -29,7 +29,7 @@ done
 # inputs beside the database
 db_dir=$(dirname "$IR_ODB")
 netlist=$db_dir/6_final.v
-chains=$db_dir/scan_chains.txt
+chains=$db_dir/5_scan_chains.txt
 spef=$db_dir/6_route.spef
 if [ -f "$db_dir/6_eco.spef" ]; then
   spef=$db_dir/6_eco.spef

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Scan shift and capture simulation of the placed or routed fre netlist
+# Scan shift and capture simulation of the fre netlist after the clock stage or routed
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 BUILD_DIR=${BUILD_DIR:-build/fre}
 SIM_DIR=${SIM_DIR:-build/scan_sim}
 THREADS=${THREADS:-3}
-SCAN_DB=${SCAN_DB:-$BUILD_DIR/4_place.odb}
+SCAN_DB=${SCAN_DB:-$BUILD_DIR/5_cts.odb}
+# the chain order that the clock stage's re-stitch wrote
+CHAIN_FILE=${CHAIN_FILE:-$BUILD_DIR/5_scan_chains.txt}
 export TMPDIR=/tmp
 
 fail() {
@@ -17,7 +19,7 @@ fail() {
 for tool in openroad yosys iverilog vvp awk; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-for file in "$SCAN_DB" "$BUILD_DIR/scan_chains.txt"; do
+for file in "$SCAN_DB" "$CHAIN_FILE"; do
   [ -f "$file" ] || fail "no $file"
 done
 mkdir -p "$SIM_DIR"
@@ -81,7 +83,7 @@ awk '
   /^chain / { chain = $2; print "chain", $2, $4, $NF; position = 0; next }
   { position++ }
   /^u_clocking\..*sync\.u_sync\.stage\[0\]/ { print "probe", chain, position, $0 }
-' "$BUILD_DIR/scan_chains.txt" > "$SIM_DIR/chain_map.txt"
+' "$CHAIN_FILE" > "$SIM_DIR/chain_map.txt"
 chain_flops=$(awk '$1 == "chain" { total += $4 } END { print total + 0 }' "$SIM_DIR/chain_map.txt")
 netlist_flops=$(grep -cE '^ *SDFHx[0-9]_ASAP7_75t_(R|L|SL) ' "$SIM_DIR/fre_scan.v" || true)
 [ "$chain_flops" -eq "$netlist_flops" ] || fail "chain file lists $chain_flops flops, netlist has $netlist_flops"
