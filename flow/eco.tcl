@@ -146,14 +146,15 @@ proc slack_summary {} {
   return [join $lines \n]
 }
 # shift timing
-# Every ICGx1 has its SE pin on test_mode or scan_en, which the shift
-# constraints hold at 1, and the timer then times the registers behind the
-# gates against the wrong edge. A first trial of this pass saw hold misses of
-# 800 ps and put 1,130 cells on ENA, SRAM and D pins. Holding the clock mux
-# selects and the flops' SE pins in place of the two ports, as the clock
-# check does, did not remove those misses (-810 ps, TNS -524 ns against
-# -230 ns), so the shift pass skips repair_timing and mends SI pins only,
-# with delay cells.
+# Every ICGx1 has its SE pin on test_mode or scan_en. With either port held
+# at 1, OpenSTA disables the gate's only rising CLK to GCLK arc, and the
+# registers behind it go untimed (run icg-arc-1). The pass therefore frees
+# both ports and holds the clock mux selects and the flops' SE pins in their
+# place, which leaves every gate arc in the timer; a disabled gate arc stops
+# the pass. A first trial that held the ports saw hold misses of 800 ps and
+# put 1,130 cells on ENA, SRAM and D pins, and with the pins held in their
+# place misses of up to 810 ps remained on pins other than SI, so the pass
+# skips repair_timing and mends SI pins only, with delay cells.
 if {$eco_pass eq "shift"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   set_case_analysis 1 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/B2 u_clocking.u_ring_mux.u_mux/B2}]
@@ -167,6 +168,18 @@ if {$eco_pass eq "shift"} {
     }
   }
   set_case_analysis 1 $scan_enables
+  tee -variable disabled_text -quiet {report_disabled_edges}
+  set gate_arcs [regexp -all -line {^\S+ CLK GCLK constant} $disabled_text]
+  set gate_count 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gate_count
+    }
+  }
+  puts "shift timing: $gate_arcs clock gate arcs disabled by constants, of $gate_count gates"
+  if {$gate_arcs > 0} {
+    error "shift timing: $gate_arcs clock gate arcs disabled by constants"
+  }
 }
 set summary_before [slack_summary]
 puts $summary_before
