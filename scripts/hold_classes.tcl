@@ -431,6 +431,47 @@ if {[catch {
     set kind_area($kind) [expr {$kind_area($kind) + [cell_area [[dict get $hold_cells $name] getMaster]]}]
   }
 
+  # every cell by kind, for the power breakdown
+  # The ECO's delay cells (holdfix_<n>) are classed like the hold buffers,
+  # by the endpoints below them.
+  if {[info exists ::env(CLASS_FILE)] && $::env(CLASS_FILE) ne ""} {
+    set handle [open $::env(CLASS_FILE) w]
+    puts $handle "# Cells of $hold_db by kind, written by scripts/hold_classes.tcl"
+    puts $handle "instance\tkind\tthreshold\tmaster"
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      set name [$inst getName]
+      set type [$master getType]
+      if {[$master isBlock]} {
+        set kind macro
+      } elseif {$type eq "CORE_SPACER" || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]
+                || [regexp {^(FILLER|DECAP|TAP)} $master_name]} {
+        set kind physical
+      } elseif {[string match ICG* $master_name]} {
+        set kind "clock gate"
+      } elseif {[is_flop $master]} {
+        set kind flop
+      } elseif {[is_clock_cell $inst]} {
+        set kind "clock tree"
+      } elseif {[dict exists $class_of $name]} {
+        set kind "hold buffer: [dict get $class_of $name]"
+      } elseif {[regexp {^holdfix_\d+$} $name] && ![dict exists $placed $name]} {
+        set classes [dict get [fanout_ends $inst] classes]
+        if {[llength $classes] > 1} {
+          set classes [list "mixed: [join $classes { + }]"]
+        }
+        set kind "delay cell: [lindex $classes 0]"
+      } else {
+        set kind logic
+      }
+      set threshold -
+      regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> threshold
+      puts $handle "[string map {\\ ""} $name]\t$kind\t$threshold\t$master_name"
+    }
+    close $handle
+  }
+
   # timing with the buffers at SS and FF
   set ::clock_tree_built 1
   set sdc_file [file join $flow_dir sdc fre_flow.sdc]
