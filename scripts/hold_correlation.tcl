@@ -40,6 +40,23 @@ read_database $odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# As in the ECO's shift pass, the pins behind test_mode and scan_en are held
+# in place of the ports, so that no clock gate loses its rising arc.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_case_analysis 1 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/B2 u_clocking.u_ring_mux.u_mux/B2}]
+  set_case_analysis 0 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/A2 u_clocking.u_ring_mux.u_mux/A2}]
+  set_case_analysis 1 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/B2}]
+  set_case_analysis 0 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/A2}]
+  set scan_enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend scan_enables [get_pins "[$inst getName]/SE"]
+    }
+  }
+  set_case_analysis 1 $scan_enables
+}
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -62,6 +79,10 @@ proc endpoint_hold {limit} {
   return $slacks
 }
 
+# placement parasitics, as the clock stage sees them
+estimate_parasitics -placement
+set placement [endpoint_hold 200]
+
 # global route as the route stage runs it
 set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_iterations 100
@@ -72,16 +93,15 @@ read_spef $spef
 set extracted [endpoint_hold 200]
 
 set handle [open $out w]
-puts $handle "# Hold slack at FF in mode $mode, global-route parasitics against the extracted SPEF, ps"
-puts $handle "endpoint\tglobal_route\textracted\tdifference"
+puts $handle "# Hold slack at FF in mode $mode with placement, global-route and extracted parasitics, ps"
+puts $handle "endpoint\tplacement\tglobal_route\textracted"
 set rows 0
 dict for {pin global_slack} $global {
-  if {![dict exists $extracted $pin]} {
+  if {![dict exists $extracted $pin] || ![dict exists $placement $pin]} {
     continue
   }
-  set extracted_slack [dict get $extracted $pin]
-  puts $handle [format "%s\t%.2f\t%.2f\t%.2f" $pin $global_slack $extracted_slack \
-    [expr {$extracted_slack - $global_slack}]]
+  puts $handle [format "%s\t%.2f\t%.2f\t%.2f" $pin [dict get $placement $pin] $global_slack \
+    [dict get $extracted $pin]]
   incr rows
 }
 close $handle

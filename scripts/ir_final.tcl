@@ -70,6 +70,8 @@ foreach net_name {VDD VSS} {
 # power of every cell at TT
 report_power -digits 4 > $work/${mode}_power.rpt
 set scene [sta::cmd_scene]
+set instance_file [open $work/${mode}_instances.tsv w]
+puts $instance_file "instance\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set cells {}
 set macros {}
 set logic_watts 0.0
@@ -85,13 +87,16 @@ foreach inst [sta::network_leaf_instances] {
   if {[$inst liberty_cell] eq "NULL"} {
     continue
   }
-  set watts [lindex [sta::instance_power $inst $scene] 3]
+  set powers [sta::instance_power $inst $scene]
+  puts $instance_file "[string map {\\ ""} [$db_inst getName]]\t[join $powers \t]"
+  set watts [lindex $powers 3]
   if {$watts > 0.0} {
     lappend cells [$db_inst getName] $watts
     set logic_watts [expr {$logic_watts + $watts}]
   }
 }
 close $out
+close $instance_file
 puts [format "IR LOGIC %.3f mW in %d cells, and %d macros" [expr {$logic_watts * 1e3}] \
   [expr {[llength $cells] / 2}] [llength $macros]]
 
