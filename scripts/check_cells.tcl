@@ -9,6 +9,8 @@ set odb_file $build_dir/6_final.odb
 
 set slvt_limit 25.0
 set hold_limit 8.0
+# release 1.1 target, from 7.39% in release 1.0
+set hold_target 4.0
 set utilization_target 53.0
 set utilization_band 1.0
 
@@ -108,6 +110,8 @@ if {[catch {
     [expr {$slvt_share <= $slvt_limit}]
   row "hold buffers, share of cell area" [format "%.2f%%" $hold_share] "< $hold_limit%" \
     [expr {$hold_share < $hold_limit}]
+  row "hold buffers, release 1.1 target" [format "%.2f%%" $hold_share] "<= $hold_target%" \
+    [expr {$hold_share <= $hold_target}]
   row "utilization of the core" [format "%.1f%%" $utilization] "$utilization_target +- $utilization_band" \
     [expr {abs($utilization - $utilization_target) <= $utilization_band}]
   row "die aspect, wide to tall" [format "%.4f" $aspect] "1.39 to 1.41" \

@@ -71,3 +71,13 @@ reason = "access words held in the ring domain while request is high; the core r
 scheme = "qualified"
 from = ["u_regs.answer_data", "u_regs.answer_status"]
 reason = "answer held in the core domain from acknowledge until request falls; the ring node sends it only after the synchronized acknowledge completes the access"
+
+# release 1.1: cells that do no work and leakage that slack allows come out,
+# at the same outline (release 1.0, signoff-5: 8,808.0 um2 and 99.3 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 8500
+
+[[goal]]
+figure = "power_mw"
+max = 99.2

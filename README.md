@@ -174,17 +174,17 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/fre/` |
-| `make cts`, `make route` | clock trees with repair, then global, antenna and detailed routing |
-| `make eco`, `make finish` | repair on the routed database in func, capture and shift, and its detailed route in fresh sessions, then fill, netlist, DEF, GDS and pictures |
+| `make cts`, `make route` | clock trees, the scan re-stitch by clock leaf and repair, then global, antenna and detailed routing (`ROUTE_STOP=global` stops before detailed routing, `ROUTE_FROM=detail` starts there) |
+| `make eco`, `make finish` | repair on the routed database in func, capture and shift, the threshold swap on slack, and the detailed route in fresh sessions, then fill, netlist, DEF, GDS and pictures |
 | `make signoff` | every stage, the views, the project's checks and `signoff run` in every mode and corner |
 | `make views` | LEF abstract, netlist, SPEF, SDC by mode, Liberty per corner and the scan chain and group file into `build/fre/views/` |
 | `make check-clocks`, `make check-cells` | skew and shift offsets at SS; SLVT share, hold buffers, utilization and aspect |
 | `make ir-final`, `make drop` | static drop on the routed database in both modes with `analyze_power_grid` and simulated activity, and on the grid before placement |
-| `make scan-sim`, `make scan-sim-final` | shift and capture through every chain on the placed or routed netlist |
+| `make scan-sim`, `make scan-sim-final` | shift and capture through every chain on the clock-stage or routed netlist, in the chain order that the clock stage writes |
 | `make reset-sim`, `make reset-sim-final` | four-state reset simulation of the RTL, and of the routed netlist, in Icarus |
 | `make hold-classes` | hold buffers by endpoint class (scan-in hop, D pin, SRAM input) |
 | `make views-ir` | copies the drop maps, report and bump list into the views |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed and the clock-stage databases to the floorplan and scan targets, and the re-stitched chains to the placement's flops, ends and groups |
 | `make bench`, `make early` | `signoff run` of the lock, design and bench checks; `--early` on the placed database |
 | `make model` | the Murphi models and their counterexample cases |
 | `make ci` | what CI runs |
@@ -192,15 +192,17 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 Each of the project's own checks has a fault target (`make reset-sim-fault`,
 `reset-sim-final-fault`, `check-clocks-fault`, `check-cells-fault`,
 `views-fault`, `ir-final-fault`, `ir-final-linearity-fault`,
-`hold-classes-fault`) that must fail on a bad input. The sign-off command is not ours and is not
+`hold-classes-fault`, `check-floorplan-fault`) that must fail on a bad input. The sign-off command is not ours and is not
 wrapped or tested here.
 
-The test command, run by `.ci/run`, is `make ci`: `signoff run
+The test command, run by `.ci/run`, is `make ci`. It runs seven steps and
+counts those that pass and fail from their exit statuses: `signoff run
 signoff/fre.toml --only lock,design,bench,coverage,mutants`, the four-state
-reset simulation and its faults, the flow through
-placement (which fails on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), the floorplan
-check and `signoff run --early` on the placed database.
+reset simulation and its faults, the flow through placement (which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), the floorplan check on the placed and the
+clock-stage databases, its fault on a damaged chain file, and `signoff run
+--early` on the placed database.
 
 Synthesis, floorplan, grid and placement rebuild when the content of their
 inputs changes, not their dates, so `build/` can be a link to a cache
