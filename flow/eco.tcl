@@ -1,7 +1,16 @@
 # Repair on the routed database with extracted parasitics, then an incremental route
 
-# Hold is mended at FF in the same session that keeps setup at SS.
-set ::env(CORNERS) "ss ff"
+# Hold is mended at FF in the same session that keeps setup at SS. The
+# shift pass loads FF alone, because its group clocks are generated on the
+# clock muxes and, with two corners in one session, their latency mixes the
+# corners: release 1.0's pass saw hold misses of 650 to 860 ps there and put
+# 54 delay cells on 18 SI pins that pass by 10 to 47 ps without them with FF
+# alone, as sign-off times each corner (run shift-hold-1).
+set eco_corners "ss ff"
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "shift"} {
+  set eco_corners ff
+}
+set ::env(CORNERS) $eco_corners
 source [file join [file dirname [info script]] common.tcl]
 
 set run_start [clock seconds]
@@ -59,8 +68,12 @@ proc sign_off_derates {} {
 sign_off_derates
 
 # One rule set serves both corners.
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_route.spef
+if {[llength $eco_corners] > 1} {
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build_dir/6_route.spef
+  }
+} else {
+  read_spef $build_dir/6_route.spef
 }
 
 # clock pins above a slew at SS, by net
@@ -127,8 +140,8 @@ proc slow_clock_pins {limit} {
 
 proc slack_summary {} {
   set lines {}
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
+  foreach corner $::eco_corners {
+    set scene [expr {[llength $::eco_corners] > 1 ? [sta::find_scene $corner] : [sta::cmd_scene]}]
     foreach min_max {max min} {
       lappend lines [format "%s %-5s WNS %7.1f ps  TNS %9.1f ps" $corner \
         [expr {$min_max eq "max" ? "setup" : "hold"}] \
@@ -146,37 +159,24 @@ proc slack_summary {} {
   return [join $lines \n]
 }
 # shift timing
-# Every ICGx1 has its SE pin on test_mode or scan_en. With either port held
-# at 1, OpenSTA disables the gate's only rising CLK to GCLK arc, and the
-# registers behind it go untimed (run icg-arc-1). The pass therefore frees
-# both ports and holds the clock mux selects and the flops' SE pins in their
-# place, which leaves every gate arc in the timer; a disabled gate arc stops
-# the pass. A first trial that held the ports saw hold misses of 800 ps and
-# put 1,130 cells on ENA, SRAM and D pins, and with the pins held in their
-# place misses of up to 810 ps remained on pins other than SI, so the pass
-# skips repair_timing and mends SI pins only, with delay cells.
+# Every ICGx1 has its SE pin on test_mode or scan_en, which the shift
+# constraints hold at 1, and OpenSTA then disables the gate's only rising
+# CLK to GCLK arc, so the registers behind it go untimed (run icg-arc-1).
+# The pass keeps the mode's constraints and holds each gate's SE pin at 0 in
+# the timer alone, which restores the arc; a gate arc still disabled stops
+# the pass. It mends SI pins only, with delay cells, and only where hold is
+# short of zero, so that no cell goes where sign-off passes.
 if {$eco_pass eq "shift"} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  set_case_analysis 1 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/B2 u_clocking.u_ring_mux.u_mux/B2}]
-  set_case_analysis 0 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/A2 u_clocking.u_ring_mux.u_mux/A2}]
-  set_case_analysis 1 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/B2}]
-  set_case_analysis 0 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/A2}]
-  set scan_enables {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend scan_enables [sta_pin [$inst findITerm SE]]
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  tee -variable disabled_text -quiet {report_disabled_edges}
-  set gate_arcs [regexp -all -line {^\S+ CLK GCLK constant} $disabled_text]
-  set gate_count 0
+  set gate_enables {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      incr gate_count
+      lappend gate_enables [sta_pin [$inst findITerm SE]]
     }
   }
-  puts "shift timing: $gate_arcs clock gate arcs disabled by constants, of $gate_count gates"
+  set_case_analysis 0 $gate_enables
+  tee -variable disabled_text -quiet {report_disabled_edges}
+  set gate_arcs [regexp -all -line {^\S+ CLK GCLK constant} $disabled_text]
+  puts "shift timing: $gate_arcs clock gate arcs disabled by constants, of [llength $gate_enables] gates"
   if {$gate_arcs > 0} {
     error "shift timing: $gate_arcs clock gate arcs disabled by constants"
   }
@@ -419,6 +419,9 @@ if {$eco_pass eq "func"} {
 # A few ps of hold margin cover the block's use in a flat top-level
 # analysis and the wires that the incremental route changes.
 set hold_margin 8
+if {$eco_pass eq "shift"} {
+  set hold_margin 0
+}
 if {$eco_pass ne "shift" && [catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 75} message]} {
   puts "hold repair stopped: $message"
 }

@@ -106,12 +106,14 @@ if {$route_from ne "detail"} {
 
   # repair before detailed routing
   # On route-2, extraction moved setup at SS by up to -13 ps against global
-  # routing, and the setup margin covers that. Hold at FF moved by -2 ps on
-  # average there; the hold margin is set from the correlation of global-route
-  # and extracted hold at FF in every mode (scripts/hold_correlation.tcl),
-  # and what it leaves is mended by the ECO on extracted parasitics.
+  # routing, and the setup margin covers that. The hold margin covers 99% of
+  # the endpoints within 30 ps: on the routed database of release 1.0's flow
+  # (run hold-corr-1, scripts/hold_correlation.tcl), extracted hold at FF came
+  # out 1.1 to 1.4 ps below global route on average, 8.8 to 10.9 ps below at
+  # the first percentile and 21 to 25 ps below at worst, in every mode. The
+  # ECO on extracted parasitics mends the few it leaves.
   set setup_margin 15
-  set hold_margin 10
+  set hold_margin 11
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     set master [[$inst getMaster] getName]

@@ -74,7 +74,7 @@ proc endpoint_hold {limit} {
     if {[get_property $pin is_port]} {
       continue
     }
-    dict set slacks [get_full_name $pin] [sta::time_sta_ui [get_property $path slack]]
+    dict set slacks [get_full_name $pin] [get_property $path slack]
   }
   return $slacks
 }
@@ -84,6 +84,14 @@ estimate_parasitics -placement
 set placement [endpoint_hold 200]
 
 # global route as the route stage runs it
+# The router leaves nets that already have wires alone, and those would then
+# have no global-route parasitics, so the session drops every signal wire
+# first. The database on disk is not written.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing

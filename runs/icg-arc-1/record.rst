@@ -160,22 +160,20 @@ that differs from the table fails the script.
 What the flow does about it
 ---------------------------
 
-The shift timing comment in the ECO stage script (``flow/eco.tcl``) says
-that every ICGx1 has SE on ``test_mode`` or ``scan_en``, that holding the
-clock mux selects and the flops' SE pins in place of the two ports did not
-remove the hold misses, and that the shift pass therefore skips
-``repair_timing`` and mends SI pins only, with delay cells. The fix in the
-flow is not part of this record.
+On the block (``tests/icg_arc/block_arcs.tcl`` on the clock-stage database)
+the shift constraints disable 121 gate arcs, one for every clock gate, and
+the pin holds that release 1.0's ECO shift pass put in place of the ports
+disable none. That pass's 800 ps hold misses therefore did not come from
+the gate arcs; run shift-hold-1 traces them to the two corners it loaded.
+The shift pass now keeps the mode's constraints, holds each gate's SE pin at
+0 in the timer alone (case j above), loads FF alone, and stops if any gate
+arc is still disabled.
 
 Not run or not checked
 ----------------------
 
-- The block itself was not timed. The 800 ps hold misses of the shift pass
-  were not reproduced, and in this case the gated flop is untimed rather
-  than timed against the other edge. Case e suggests that holding the flop
-  SE pins alone keeps the gate arcs, so whether some ICG SE pin in the block
-  still receives a constant under the shift pass constraints was not
-  checked.
+- In this case the gated flop is untimed rather than timed against the
+  other edge.
 - The FF Liberty file, the LVT and SLVT flops and the larger ICG sizes were
   not read. ``openroad`` was not used, only ``sta``.
 - The script keeps only ``SDFHx1`` as the gated flop. A trial with
