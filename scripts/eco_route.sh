@@ -16,6 +16,13 @@ for attempt in $(seq 1 "$ATTEMPTS"); do
   status=$?
   if [ $status -eq 0 ] && [ -f "$BUILD_DIR/6_eco.odb" ]; then
     echo "eco_route: routed in attempt $attempt"
+    {
+      echo "routed in attempt $attempt of $ATTEMPTS"
+      if [ -s "$blocked" ]; then
+        echo "retry used: the nets of these pins lost their wires after DRT-1231"
+        sed 's/^/  /' "$blocked"
+      fi
+    } >> "$BUILD_DIR/reports/6_eco.rpt"
     exit 0
   fi
   pins=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | awk '{print $3}' | sort -u)
