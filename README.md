@@ -43,6 +43,30 @@ a 10% derate, so the SS timing figures are estimates, and the drop figures
 rest on the macros' stated power; the weaknesses listed under "What is
 closed and what is open" stay.
 
+## Release 1.1 (in progress)
+
+Release 1.1 takes out cells that do no work and leakage that slack allows,
+at the same outline, with the RTL and every release 1.0 target unchanged.
+Its goals are in `signoff/fre.toml` (cell area at most 8,500 um2, power at
+most 99.2 mW) and in `make check-cells` (hold buffers and delay cells at
+most 4.0% of the cell area). The flow changes are in, and have run as far
+as global route; the release build itself has not run yet.
+
+| Change | State | Run |
+|---|---|---|
+| Chains re-stitched by clock leaf in the clock stage; every consumer reads `5_scan_chains.txt` | in the flow; clock-stage hold buffers 4,773 to 2,486 | `route-5` |
+| Route stage's hold margin from the correlation of global-route and extracted hold | 20 to 11 ps; cells added at global route 6,237 to 346 | `hold-corr-1`, `route-5` |
+| ECO shift pass on FF alone, with the clock gate arcs kept | in the flow; release 1.0's 54 delay cells were not needed | `shift-hold-1`, `icg-arc-1` |
+| Threshold swap on slack after the hold repair | in the flow; SLVT 10.1% to 2.2% of cells on release 1.0's ECO database | `leak-1` |
+| Power breakdown by part | release 1.0's database measured | `power-1` |
+| ECO route in one attempt | cause not found; the retry stays and is reported | `eco-route-1` |
+| CI count from the steps' results | in `make ci` | this README |
+
+To rebuild release 1.0, check out commit 9f7e787 into an empty checkout,
+point `build/` at an empty folder and run `make signoff THREADS=8` (about
+four and a half hours on this machine); `runs/signoff-5` lists what that
+build gives.
+
 ## RTL freeze
 
 The RTL is frozen at commit 49523be, the last change to `rtl/`, which
@@ -126,18 +150,21 @@ Known weaknesses:
   has no scan-enable wire delay, so it does not show the tester-window case
   that two skipped pulses fix.
 - In shift and capture the timer drops the rising CLK to GCLK arc of every
-  ICG whose SE is held at 1, so the project's own clock check holds the
-  clock-mux selects at their pins instead of the ports; sign-off times
-  those registers itself. The same effect gives the ECO's shift pass false
-  hold misses of up to 862 ps, so that pass mends SI pins only, and its 54
-  delay cells on 18 SI pins may be spent on false misses (`runs/route-4`).
+  ICG whose SE is held at 1 (`icg-arc-1`), so the project's own clock check
+  holds the clock-mux selects at their pins instead of the ports; sign-off
+  times those registers itself. Release 1.0's ECO shift pass put 54 delay
+  cells on 18 SI pins against misses that came from loading two corners in
+  one session (`shift-hold-1`); the release 1.1 flow's shift pass loads FF
+  alone.
 - Shift hold at FF passes with only 0.1 ps to spare.
 - The reset simulation runs one reset sequence, on the RTL and on the
   routed netlist at zero delay.
-- The hold buffers are 17% of the routed cells, most of them from the
-  route stage's 20 ps hold margin, where extraction moved hold by -8.5 ps.
-  Re-stitching the chains by clock leaf halves the clock stage's hold
-  buffers (`restitch-1`) but is not in the flow.
+- In release 1.0 the hold buffers are 17% of the routed cells, most of
+  them from the route stage's 20 ps hold margin. Release 1.1's flow
+  re-stitches the chains and uses an 11 ps margin (`route-5`), but has not
+  been routed in full yet.
+- The ECO's incremental route needs its retry in every build of release
+  1.0, on one pin whose cause was not found (`eco-route-1`).
 - The timing models carry no OCV beyond the 5% derates, and the SRAM has a
   typical view only, under a 10% derate, so every SS figure is an
   estimate.
