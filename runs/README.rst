@@ -6,31 +6,39 @@ One row a run that decided something. Timing is setup at SS with 5% OCV and
 parasitics are estimated from placement. Area is standard cells without taps
 and macros. Overflow is the global route's.
 
-=========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
-Run         Commit  Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC   Area (um2) Cells
-=========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
-place-1     b5ce90b placement    +41.7    0        +13.8      0        n/a   7,695      50,579
-drop-1      b5ce90b power grid   n/a      n/a      n/a        n/a      n/a   n/a        n/a
-ci-1        36573b9 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-route-1     b5ce90b routing      -15.2    -28.3    -0.0       0        0     n/a        n/a
-scan-sim-1  b5ce90b placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-signoff-0   b5ce90b sign-off     -14.2    -26.2    -2981      0        254   n/a        n/a
-route-2     49523be routing      -16.4    -17.6    +14.3      0        0     8,474      57,792
-signoff-1   49523be sign-off     -16.4    -17.6    -30.4      0        0     8,474      57,792
-ir-final-1  8d8078c own drop      n/a      n/a      n/a        n/a      n/a   n/a        n/a
-mutants-2   076e771 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-pass-3      8866a78 placement    +33.9    0        +13.8      0        n/a   7,791      50,663
-pass-3      8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
-route-3     f106a78 routing      +6.9     0        +8.7       0        0     8,798      63,540
-signoff-2   f106a78 sign-off     met      0        -26.0      0        0     8,798      63,540
-restitch-1  c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
-route-4     0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
-signoff-3   0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
-signoff-4   0159289 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
-ir-floor-1  0c93c80 own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
-signoff-5   9f7e787 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
-release-1.0 9f7e787 release      +7.6     0        +0.1       0        0     8,808      63,704
-=========== ======= ============ ======== ======== ========== ======== ===== ========== ===========
+============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
+Run          Commit  Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC   Area (um2) Cells
+============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
+place-1      b5ce90b placement    +41.7    0        +13.8      0        n/a   7,695      50,579
+drop-1       b5ce90b power grid   n/a      n/a      n/a        n/a      n/a   n/a        n/a
+ci-1         36573b9 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+route-1      b5ce90b routing      -15.2    -28.3    -0.0       0        0     n/a        n/a
+scan-sim-1   b5ce90b placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-0    b5ce90b sign-off     -14.2    -26.2    -2981      0        254   n/a        n/a
+route-2      49523be routing      -16.4    -17.6    +14.3      0        0     8,474      57,792
+signoff-1    49523be sign-off     -16.4    -17.6    -30.4      0        0     8,474      57,792
+ir-final-1   8d8078c own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+mutants-2    076e771 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+pass-3       8866a78 placement    +33.9    0        +13.8      0        n/a   7,791      50,663
+pass-3       8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
+route-3      f106a78 routing      +6.9     0        +8.7       0        0     8,798      63,540
+signoff-2    f106a78 sign-off     met      0        -26.0      0        0     8,798      63,540
+restitch-1   c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
+route-4      0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
+signoff-3    0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
+signoff-4    0159289 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
+ir-floor-1   0c93c80 own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-5    9f7e787 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
+release-1.0  9f7e787 release      +7.6     0        +0.1       0        0     8,808      63,704
+base-1       9f7e787 routing      +6.9     0        +8.7       0        0     n/a        n/a
+icg-arc-1    e7fc4cc ICG case     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+hold-corr-1  93b1a5b routing      n/a      n/a      n/a        n/a      n/a   n/a        n/a
+shift-hold-1 93b1a5b routing      n/a      n/a      +3.6       n/a      n/a   n/a        n/a
+route-5      52b7090 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
+route-5      93b1a5b global route +15.5    0        +10.2      0        n/a   n/a        n/a
+leak-1       6c832df ECO          +7.9     0        +31.7      n/a      n/a   n/a        n/a
+eco-route-1  9f7e787 ECO route    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
 worst figures over every mode and corner from ``signoff run``; the hold of
@@ -69,3 +77,10 @@ route-4), ``signoff run`` and the own checks, SIGNOFF PASS with
 but for the own drop and the hold-buffer share, which the checks of commit
 0c93c80 changed. release-1.0 is ``signoff run --release`` on the same
 build folder, also SIGNOFF PASS. Both are release 1.0.
+
+The rows from base-1 on belong to release 1.1. base-1 rebuilt release
+1.0's commit as the baseline (its figures equal route-4's); hold-corr-1,
+shift-hold-1 (its hold column is the worst shift hold at FF with FF loaded
+alone, before the ECO), leak-1, eco-route-1 and power-1 measure on its
+databases. route-5 is the release 1.1 flow on the same placement, through
+global route only; its global-route row is on global-route parasitics.
