@@ -115,6 +115,8 @@ def main():
     parser.add_argument("--watts", action="store_true", help="the powers are in W, not mW")
     parser.add_argument("--compare", help="a second power file, in W, shown beside the first by row")
     parser.add_argument("--total-mw", type=float, help="sign-off's power_mw, to check the sum against")
+    parser.add_argument("--macro-mw", type=float, default=0.0,
+                        help="power stated for each macro (power.macro_mw), which sign-off adds to the total")
     args = parser.parse_args()
 
     for path in (args.classes, args.powers, args.compare):
@@ -150,6 +152,10 @@ def main():
         compare = sum(other[label]["total"] for label, _ in ROWS)
         line += f" {compare:9.3f} {compare - total['total']:+8.3f}"
     print(line)
+    stated = args.macro_mw * counts["macros"]
+    if stated:
+        print(f"{'macros, stated power':30s} {counts['macros']:7d} {'':9s} {'':9s} {'':9s} {stated:9.3f}")
+        print(f"{'total with the stated power':30s} {'':7s} {'':9s} {'':9s} {'':9s} {total['total'] + stated:9.3f}")
     print()
     print("Leakage by threshold class, mW")
     for vt in ("SLVT", "LVT", "RVT", "macro", "other"):
@@ -159,9 +165,10 @@ def main():
     if abs(parts_sum - total["total"]) > 0.01 * max(total["total"], 1e-9):
         fail(f"internal, switching and leakage add up to {parts_sum:.3f} mW, the totals to {total['total']:.3f} mW")
     if args.total_mw is not None:
-        difference = (total["total"] - args.total_mw) / args.total_mw
+        difference = (total["total"] + stated - args.total_mw) / args.total_mw
         print()
-        print(f"sum of the instances {total['total']:.3f} mW against sign-off's {args.total_mw:.3f} mW "
+        print(f"sum of the instances and stated macro power {total['total'] + stated:.3f} mW against sign-off's "
+              f"{args.total_mw:.3f} mW "
               f"({100 * difference:+.2f}%)")
         if abs(difference) > 0.01:
             fail("the instances differ from sign-off's power by more than 1%")
