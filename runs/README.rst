@@ -38,6 +38,7 @@ route-5      52b7090 clock trees  +9.8     0        +9.1       n/a      n/a   n/
 route-5      93b1a5b global route +15.5    0        +10.2      0        n/a   n/a        n/a
 leak-1       6c832df ECO          +7.9     0        +31.7      n/a      n/a   n/a        n/a
 eco-route-1  9f7e787 ECO route    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+power-1      a51a110 power        n/a      n/a      n/a        n/a      n/a   8,808      63,704
 ============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the

@@ -32,6 +32,11 @@ ECO route                           clean in one run of attempt 2
 Times differ from signoff-5's because other runs shared the machine: the
 route stage took 9,507 s (detailed route 6,128 s against 4,273 s).
 
+``make check-cells`` of the release 1.1 checkout on the final database
+reads the same 63,704 cells, 8,808.0 um2 and 7.39% of hold buffers as
+signoff-5, and fails its new release 1.1 row (at most 4.0%) as it must on
+this database.
+
 The database serves power-1, hold-corr-1, shift-hold-1, leak-1 and
 eco-route-1. No ``signoff run`` of the whole configuration was made on it;
 ``signoff-5`` stays release 1.0's sign-off.
