@@ -50,9 +50,27 @@ macros (23.13 mW from Liberty and 48 mW stated) and 28.17 mW for the
 standard cells, so the split the check loads matches sign-off's within
 0.1 mW, and the 0.2-point gap of release 1.0 (own 1.94% VDD and 2.14% VSS
 against sign-off's 2.13% and 2.31%) does not come from the totals or the
-macro share. The own check's power of each instance was not compared with
-sign-off's: ``make ir-final`` on base-1 first failed on the missing
-``5_scan_chains.txt`` of the new flow and was started again too late for
-this record. The gap therefore stays listed as unexplained; what remains
-to compare is the spread of the standard-cell power over the die and the
-feed points and resistances of the two solvers.
+macro share. ``make ir-final`` on base-1 (``scripts/ir_final.sh``, which now writes
+the power of each instance it loads) was run after this breakdown, once
+``5_scan_chains.txt`` had been pointed at release 1.0's own chain file, and
+its functional window was summed by the same parts (``--compare``):
+
+================================ ========= =========== ======
+Part (mW)                        sign-off  own check   diff
+================================ ========= =========== ======
+clock tree                       8.184     8.249       +0.065
+clock gates                      0.106     0.115       +0.009
+flops                            9.218     9.755       +0.538
+hold buffers, all classes        0.747     0.801       +0.054
+other logic                      9.916     10.102      +0.187
+standard cells                   28.171    29.024      +0.853
+================================ ========= =========== ======
+
+The own check's window draws 3% more in the standard cells, mostly in the
+flops, and it scales its logic to 28.9 mW in the comparison case, so each
+part it loads lies within 6% of sign-off's and the parts keep their
+shares. Neither the totals, the macro share nor the spread of power over
+the parts explains the 0.2 points. What remains is how the two solvers
+feed the grid and place the macros' power, which was not compared; the gap
+stays listed as unexplained. The drop figures of this ir-final run were not
+read into this record.
