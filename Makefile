@@ -16,7 +16,7 @@ SDC = flow/sdc/fre_flow.sdc flow/sdc/fre_common.sdc flow/sdc/fre_links.sdc
 # skipped by the rerun).
 .DELETE_ON_ERROR:
 
-.PHONY: check-floorplan-fault ir-final-linearity-fault all synth floorplan pdn place cts route eco finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
+.PHONY: check-floorplan-fault ir-final-linearity-fault all synth floorplan pdn place cts route eco eco-slew finish check-floorplan drop bumps scan-sim scan-sim-final early bench ci model signoff clean FORCE
 
 all: place
 
@@ -69,8 +69,14 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/eco_leakage.t
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_leakage.log flow/eco_leakage.tcl
 	scripts/eco_route.sh
 
+# slew guard after the ECO route: threshold swaps to a faster flavour where
+# a pin lies over the slew target at SS; no wire changes
+eco-slew: $(BUILD_DIR)/6_eco_slew.odb
+$(BUILD_DIR)/6_eco_slew.odb: $(BUILD_DIR)/6_eco.odb flow/eco_slew.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_eco_slew.log flow/eco_slew.tcl
+
 finish: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb flow/finish.tcl scripts/def2gds.py
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco_slew.odb flow/finish.tcl scripts/def2gds.py
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log flow/finish.tcl
 
 # hand-off views and the clock and cell checks on the routed database

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set run_start [clock seconds]
-set start_db $build_dir/6_eco.odb
+set start_db $build_dir/6_eco_slew.odb
 if {[info exists ::env(FINISH_DB)]} {
   set start_db $::env(FINISH_DB)
 }
