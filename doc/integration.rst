@@ -5,9 +5,10 @@ These notes are for the DPU top owner who places four ``fre`` blocks, one per
 core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
-Unless a figure says otherwise, it comes from the database of release 1.0,
-built and signed off by one ``make signoff`` from an empty build folder in
-run ``signoff-5`` (run records ``signoff-5`` and ``release-1.0``). The tables of clock arrivals and
+Unless a figure says otherwise, it comes from the database of release 1.1,
+built by one ``make signoff`` from an empty build folder in run
+``signoff-6`` and signed off, after the slew stage, in run ``signoff-7``
+(run records ``signoff-6``, ``signoff-7`` and ``release-1.1``). The tables of clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -87,17 +88,17 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-5`` the
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-7`` the
 worst difference over the 108 arcs was 0.02 ps (the table rounds to 0.1 ps),
 for example:
 
 ====== ================ ======================= ========== ==========
 Corner Port             Arc                     Block (ps) Model (ps)
 ====== ================ ======================= ========== ==========
-ss     ``cmd0_valid``   setup                   -178.8     -178.8
-ss     ``cmd0_valid``   hold                    240.8      240.8
-ss     ``vrd0_valid``   clock to output, rise   559.3      559.3
-ff     ``vrd0_valid``   clock to output, rise   322.0      322.0
+ss     ``cmd0_valid``   setup                   -165.9     -165.9
+ss     ``cmd0_valid``   hold                    227.5      227.5
+ss     ``vrd0_valid``   clock to output, rise   567.4      567.4
+ff     ``vrd0_valid``   clock to output, rise   324.2      324.3
 ====== ================ ======================= ========== ==========
 
 Clock insertion
@@ -105,30 +106,30 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` in ``signoff-5``. The SRAM clock pins are left
+from ``make views`` in ``signoff-7``. The SRAM clock pins are left
 out, because the tree clocks them 40 to 80 ps ahead of their flops by design.
 
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 Clock    Mode    Group SS min SS mean SS max TT min TT mean TT max FF min FF mean FF max
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
-core_clk func    0        362     384    402    273     288    302    220     233    245
-core_clk func    1        371     406    427    281     304    320    229     246    260
-core_clk func    2        374     392    408    280     293    310    227     237    255
-core_clk func    3        364     389    405    272     291    303    219     235    247
-ring_clk func    ring     194     203    242    151     158    189    124     131    156
-scan_clk shift   0        313     335    353    236     251    265    190     203    215
-scan_clk shift   1       1354    1389   1410    919     943    959    681     698    713
-scan_clk shift   2       2325    2343   2360   1552    1565   1582   1131    1141   1159
-scan_clk shift   3       3299    3324   3340   2186    2205   2217   1580    1596   1608
-scan_clk shift   ring    1376    1385   1425    917     924    955    667     673    699
-scan_clk capture 0        313     335    353    236     251    265    190     203    215
-scan_clk capture 1        369     405    426    276     299    315    222     239    253
-scan_clk capture 2        356     374    391    265     278    295    214     223    241
-scan_clk capture 3        346     371    387    256     276    288    205     221    233
-scan_clk capture ring     392     401    441    274     281    312    207     214    239
+core_clk func    0        360     382    396    271     286    297    219     231    242
+core_clk func    1        370     405    428    280     303    320    229     245    258
+core_clk func    2        372     393    410    279     294    311    226     238    256
+core_clk func    3        364     389    406    272     291    303    219     235    246
+ring_clk func    ring     199     207    249    155     162    194    128     135    161
+scan_clk shift   0        311     333    347    234     249    260    188     201    212
+scan_clk shift   1       1353    1388   1411    920     942    959    682     698    711
+scan_clk shift   2       2323    2343   2361   1550    1565   1583   1129    1141   1159
+scan_clk shift   3       3296    3320   3337   2184    2203   2215   1580    1595   1606
+scan_clk shift   ring    1381    1389   1431    920     927    959    669     675    702
+scan_clk capture 0        311     333    347    234     249    260    188     201    212
+scan_clk capture 1        369     404    427    276     299    315    222     238    252
+scan_clk capture 2        355     375    393    264     279    296    212     224    242
+scan_clk capture 3        346     371    388    257     276    288    206     221    232
+scan_clk capture ring     396     405    446    277     284    316    210     216    242
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 
-The spread of ``core_clk`` over all four groups is 65 ps at SS.
+The spread of ``core_clk`` over all four groups is 68 ps at SS.
 ``scripts/check_clocks.tcl`` measures the same trees with the ``BUFx4``
 driver of the mode constraints on the clock port, which adds about 10 ps to
 every SS arrival.
@@ -145,9 +146,9 @@ from one group to the next, from the same run, are:
 ====== ====================== ====================== ======================
 Corner Group 0 to 1 (ps)      Group 1 to 2 (ps)      Group 2 to 3 (ps)
 ====== ====================== ====================== ======================
-SS     1054                   954                    980
-TT     692                    622                    640
-FF     495                    443                    455
+SS     1056                   955                    977
+TT     693                    623                    637
+FF     497                    444                    453
 ====== ====================== ====================== ======================
 
 The delay line is made of kit cells, so its taps are 1.0 ns apart at SS
@@ -159,7 +160,7 @@ the check of the views holds the SS offsets to 1000 +- 100 ps.
 Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
 group, and the chain file lists every flop in order. The check of the views
 requires sixteen chains whose ports exist in the netlist, whose lengths add up
-to the 9,609 scan flops of ``signoff-5``, and whose every flop sits in the clock
+to the 9,609 scan flops of ``signoff-7``, and whose every flop sits in the clock
 tree of its chain's group. The chains pass through ``SDFH`` flops, which have
 only an inverted output, so a bit is inverted once for every flop that it
 passes. The tester computes the polarity of each position from the chain
@@ -196,27 +197,27 @@ of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
 The top connects to the block's VDD and VSS pins on M9 under those pads. The
 analysis takes the array at its worst alignment to the block, found by the
 power grid stage, so the figures hold for any offset of a 50 um checkerboard.
-For ``signoff-5`` that worst case put the array at 40, 40 um from the block's
+For ``signoff-7`` that worst case put the array at 40, 40 um from the block's
 origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 ``ir/`` of the views). A sparser array, or one that puts a single rail's
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-5`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-7`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS
 =================================== ========== ==========
-sign-off's workload, 99.3 mW        2.13%      2.31%
-1.25 times the functional peak      2.04%      2.22%
-shift, every flop toggling          0.69%      0.62%
+sign-off's workload, 98.4 mW        2.12%      2.29%
+1.25 times the functional peak      2.02%      2.18%
+shift, every flop toggling          0.67%      0.61%
 =================================== ========== ==========
 
 The first row is sign-off's ``ir``, the others the project's own check
 (``make ir-final``), which takes the powers from the measured activity of
 the workload run and of the full-toggle shift pattern, each case against
 the solver's zero-load solve in the same session. At sign-off's 100 mW the
-own check reads 1.94% and 2.14%, 0.2 points under sign-off's figure; the
+own check reads 1.95% and 2.14%, 0.17 and 0.15 points under sign-off's figure; the
 top should budget with the larger of the two.
 The maps of both modes and both rails go into ``ir/`` of the views.
 

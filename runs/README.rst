@@ -39,13 +39,19 @@ route-5      93b1a5b global route +15.5    0        +10.2      0        n/a   n/
 leak-1       6c832df ECO          +7.9     0        +31.7      n/a      n/a   n/a        n/a
 eco-route-1  9f7e787 ECO route    n/a      n/a      n/a        n/a      n/a   n/a        n/a
 power-1      a51a110 power        n/a      n/a      n/a        n/a      n/a   8,808      63,704
+hold-corr-2  9c14e10 routing      n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-6    9c14e10 sign-off     +10.6    0        +5.6       0        0     8,335      55,572
+signoff-7    c9a814d sign-off     +10.6    0        +5.6       0        0     8,335      55,572
+release-1.1  c9a814d release      n/a      n/a      n/a        n/a      n/a   n/a        n/a
 ============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
 worst figures over every mode and corner from ``signoff run``; the hold of
 signoff-0 is the shift-mode miss that the exception list had left open, and
 its DRC count is the M4 markers at the macro edges. ``runs/signoff.csv`` is
-written by ``signoff run --record`` from signoff-4. signoff-1b, the
+written by ``signoff run --record``: from signoff-4 until release 1.0,
+and for release 1.1 by ``--only placement,power,routing,parasitics,slack
+--record`` on signoff-6's final database. signoff-1b, the
 command of signoff-1 with ``signoff/pending`` in place, ended in SIGNOFF
 OPEN.
 
@@ -85,3 +91,20 @@ shift-hold-1 (its hold column is the worst shift hold at FF with FF loaded
 alone, before the ECO), leak-1, eco-route-1 and power-1 measure on its
 databases. route-5 is the release 1.1 flow on the same placement, through
 global route only; its global-route row is on global-route parasitics.
+
+signoff-6 is the first build of the release 1.1 flow, one ``make signoff
+THREADS=8`` on a clean clone of commit 9c14e10 with an empty build folder:
+every stage to GDS (the ECO route again clean in its second attempt), then
+a sign-off that failed ``electrical`` on one net over the slew limit at SS
+and was stopped by hand; its figures are those of the sign-off checks that
+had reported (slack, placement, routing, power). hold-corr-2 measured
+global-route against extracted hold on its route stage's output.
+signoff-7 is ``make signoff THREADS=8`` at commit c9a814d on the same
+build folder, which ran only the new slew stage, the finish and the
+sign-off with the own checks: SIGNOFF FAIL on ``record`` alone (the count
+of excepted endpoints, which the record run had not renewed), every other
+check and every own check passed. release-1.1 is ``signoff run --release``
+on that build, stopped before its end once signoff-7's record failure was
+seen. signoff-6's figures are those of the record run on its final
+database, signoff-7's those of its own report; the slew stage changed one
+cell's flavour between them.
