@@ -158,27 +158,26 @@ proc slack_summary {} {
   lappend lines "clock pins over 60 ps at SS: $clock_pins"
   return [join $lines \n]
 }
-# shift timing
-# Every ICGx1 has its SE pin on test_mode or scan_en, which the shift
-# constraints hold at 1, and OpenSTA then disables the gate's only rising
-# CLK to GCLK arc, so the registers behind it go untimed (run icg-arc-1).
-# The pass keeps the mode's constraints and holds each gate's SE pin at 0 in
-# the timer alone, which restores the arc; a gate arc still disabled stops
-# the pass. It mends SI pins only, with delay cells, and only where hold is
-# short of zero, so that no cell goes where sign-off passes.
-if {$eco_pass eq "shift"} {
-  set gate_enables {}
+# gate arcs in test modes
+# Every ICGx1 has its SE pin on test_mode or scan_en. Where the mode holds
+# that port at 1, OpenSTA would disable the gate's only rising CLK to GCLK
+# arc and leave the registers behind it untimed (run icg-arc-1), so the shift
+# and capture constraints hold those gates' SE pins at 0. A gate arc still
+# disabled by a constant stops the pass. The shift pass mends SI pins only,
+# with delay cells, and only where hold is short of zero, so that no cell
+# goes where sign-off passes.
+if {$eco_pass in {shift capture}} {
+  set gates 0
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gate_enables [sta_pin [$inst findITerm SE]]
+      incr gates
     }
   }
-  set_case_analysis 0 $gate_enables
   tee -variable disabled_text -quiet {report_disabled_edges}
   set gate_arcs [regexp -all -line {^\S+ CLK GCLK constant} $disabled_text]
-  puts "shift timing: $gate_arcs clock gate arcs disabled by constants, of [llength $gate_enables] gates"
+  puts "$eco_pass timing: $gate_arcs clock gate arcs disabled by constants, of $gates gates"
   if {$gate_arcs > 0} {
-    error "shift timing: $gate_arcs clock gate arcs disabled by constants"
+    error "$eco_pass timing: $gate_arcs clock gate arcs disabled by constants"
   }
 }
 set summary_before [slack_summary]

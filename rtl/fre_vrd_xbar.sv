@@ -1,8 +1,11 @@
 // East buffers and verdict crossbar. Each bank writes its verdicts into its
-// own six-entry FIFO, and each link has a round-robin arbiter over the banks
-// whose FIFO head is for that link, active while the link holds a verdict
-// credit. A bank FIFO pops at most one entry a cycle, so a bank's verdicts
-// leave in order, and every pop returns one east credit to the bank.
+// own six-entry buffer. A buffer entry may leave once no older entry of the
+// same context waits in that buffer, and its link holds a verdict credit;
+// of those, the oldest is the bank's offer. Each link has a round-robin
+// arbiter over the banks whose offer is for that link. A buffer pops at most
+// one entry a cycle, so every pop returns one east credit to the bank. A
+// link without credits thus holds back only its own entries and the later
+// entries of their contexts.
 module fre_vrd_xbar
   import fre_pkg::*;
 (
@@ -16,40 +19,121 @@ module fre_vrd_xbar
   output logic [PORTS-1:0][VRD_W-1:0] link_verdict
 );
 
-  localparam int FILL_W = $clog2(EAST_DEPTH + 1);
+  // All entries of one bank's buffer share the bank bits of their context,
+  // so the row bits of the context tell its contexts apart.
+  localparam int ROW_LSB = VRD_CONTEXT_LSB + $clog2(BANKS);
+  localparam int ROW_W = 11 - $clog2(BANKS);
 
-  // east FIFOs
+  // east buffers
   logic [BANKS-1:0]          head_valid;
   bank_verdict_t [BANKS-1:0] head;
   logic [BANKS-1:0]          pop;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_fifo
-    bank_verdict_t [EAST_DEPTH-1:0] entry;
-    logic [EAST_DEPTH-1:0]          write_select;
-    logic [EAST_DEPTH-1:0]          read_select;
-    logic [FILL_W-1:0]              fill;
-    bank_verdict_t                  selected;
+  for (genvar b = 0; b < BANKS; b++) begin : g_buffer
+    // An entry keeps the link and the verdict word without the bank bits of
+    // its context, which are b for every verdict of this bank.
+    localparam int KEPT_W = 2 + VRD_W - $clog2(BANKS);
+
+    logic [EAST_DEPTH-1:0][KEPT_W-1:0] entry;
+    logic [EAST_DEPTH-1:0][1:0]        entry_port;
+    logic [EAST_DEPTH-1:0][ROW_W-1:0]  entry_row;
+    logic [EAST_DEPTH-1:0]             valid;
+    // For i < j: older[i][j], entry i was written before entry j, and
+    // same[i][j], entries i and j hold the same context.
+    logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] older;
+    logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] same;
+    logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] ahead;
+    logic [EAST_DEPTH-1:0]             match;
+    logic [EAST_DEPTH-1:0]             write_select;
+    logic [EAST_DEPTH-1:0]             ready;
+    logic [EAST_DEPTH-1:0]             offer;
+    logic [KEPT_W-1:0]                 selected;
+    logic [KEPT_W-1:0]                 incoming;
+
+    assign incoming = {vlane_verdict[b].port, vlane_verdict[b].word[VRD_W-1:ROW_LSB],
+                       vlane_verdict[b].word[VRD_CONTEXT_LSB-1:0]};
+
+    for (genvar i = 0; i < EAST_DEPTH; i++) begin : g_entry
+      assign entry_port[i] = entry[i][KEPT_W-1 -: 2];
+      assign entry_row[i] = entry[i][VRD_CONTEXT_LSB +: ROW_W];
+      // the new verdict against the context of each entry
+      assign match[i] = vlane_verdict[b].word[ROW_LSB +: ROW_W] == entry_row[i];
+    end
+
+    // ahead[i][j]: entry i was written before entry j, for i and j apart
+    always_comb begin
+      for (int i = 0; i < EAST_DEPTH; i++) begin
+        for (int j = 0; j < EAST_DEPTH; j++) begin
+          ahead[i][j] = (i < j) ? older[i][j] : (i > j) ? !older[j][i] : 1'b0;
+        end
+      end
+    end
+
+    // The lowest free entry takes a new verdict. The bank issues only with
+    // an east credit, so one is free whenever a verdict comes.
+    always_comb begin
+      write_select = '0;
+      for (int i = EAST_DEPTH - 1; i >= 0; i--) begin
+        if (!valid[i]) begin
+          write_select = EAST_DEPTH'(1) << i;
+        end
+      end
+    end
+
+    // An entry is ready when its link holds a credit and no older entry of
+    // its context waits, whatever that entry's link.
+    always_comb begin
+      for (int i = 0; i < EAST_DEPTH; i++) begin
+        ready[i] = valid[i] & link_ready[entry_port[i]];
+        for (int j = 0; j < EAST_DEPTH; j++) begin
+          if (j != i && valid[j] && ahead[j][i] && (i < j ? same[i][j] : same[j][i])) begin
+            ready[i] = 1'b0;
+          end
+        end
+      end
+    end
+
+    // the oldest ready entry
+    always_comb begin
+      for (int i = 0; i < EAST_DEPTH; i++) begin
+        offer[i] = ready[i];
+        for (int j = 0; j < EAST_DEPTH; j++) begin
+          if (ready[j] && ahead[j][i]) begin
+            offer[i] = 1'b0;
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_select <= EAST_DEPTH'(1);
-        read_select <= EAST_DEPTH'(1);
-        fill <= '0;
+        valid <= '0;
       end else begin
-        if (vlane_valid[b]) begin
-          write_select <= {write_select[EAST_DEPTH-2:0], write_select[EAST_DEPTH-1]};
+        valid <= (valid & ~(pop[b] ? offer : '0)) | (vlane_valid[b] ? write_select : '0);
+      end
+    end
+
+    // A new entry is younger than every entry in the buffer, and its context
+    // is compared with theirs once, as it is written. The order and context
+    // of free entries do not matter.
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < EAST_DEPTH; i++) begin
+        for (int j = i + 1; j < EAST_DEPTH; j++) begin
+          if (vlane_valid[b] && write_select[j]) begin
+            older[i][j] <= 1'b1;
+            same[i][j] <= match[i];
+          end else if (vlane_valid[b] && write_select[i]) begin
+            older[i][j] <= 1'b0;
+            same[i][j] <= match[j];
+          end
         end
-        if (pop[b]) begin
-          read_select <= {read_select[EAST_DEPTH-2:0], read_select[EAST_DEPTH-1]};
-        end
-        fill <= fill + FILL_W'(vlane_valid[b]) - FILL_W'(pop[b]);
       end
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < EAST_DEPTH; i++) begin
         if (vlane_valid[b] && write_select[i]) begin
-          entry[i] <= vlane_verdict[b];
+          entry[i] <= incoming;
         end
       end
     end
@@ -57,12 +141,13 @@ module fre_vrd_xbar
     always_comb begin
       selected = '0;
       for (int i = 0; i < EAST_DEPTH; i++) begin
-        selected = selected | (read_select[i] ? entry[i] : '0);
+        selected = selected | (offer[i] ? entry[i] : '0);
       end
     end
 
-    assign head[b] = selected;
-    assign head_valid[b] = fill != '0;
+    assign head[b].port = selected[KEPT_W-1 -: 2];
+    assign head[b].word = {selected[KEPT_W-3:VRD_CONTEXT_LSB], 3'(b), selected[VRD_CONTEXT_LSB-1:0]};
+    assign head_valid[b] = offer != '0;
   end
 
   // one round-robin arbiter per link, as in the command crossbar
@@ -75,7 +160,7 @@ module fre_vrd_xbar
     logic [VRD_W-1:0] selected;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign request[p][b] = link_ready[p] & head_valid[b] & (head[b].port == 2'(p));
+      assign request[p][b] = head_valid[b] & (head[b].port == 2'(p));
     end
 
     assign masked = request[p] & priority_mask;

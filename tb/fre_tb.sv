@@ -1797,7 +1797,109 @@ module fre_tb;
     context_mode = MODE_UNIFORM;
   endtask
 
+  // A core that returns no verdict credit, with a verdict of some bank
+  // waiting for one, holds back nothing of another link: that link's
+  // commands for other contexts of the bank, and of another bank, get their
+  // verdicts in the uncontended latency while the credits stay withheld.
+  task automatic verdict_hold_case(input int held, input int other, input int held_context,
+                                   input int other_context, input int side_context);
+    int waited;
+    int found;
+    int latency;
+    int watched [3];
+
+    wait_quiet(2000);
+    prompt_returns();
+    log_link.delete();
+    log_context.delete();
+    log_serial.delete();
+    log_early.delete();
+    log_late.delete();
+    log_sent.delete();
+    log_verdict.delete();
+    watched = '{held_context, other_context, side_context};
+    foreach (watched[i])
+      watch[watched[i]] = 1'b1;
+
+    // the held link spends its verdict credits on the other banks
+    withhold[held] = 1'b1;
+    for (int i = 1; i <= VERDICT_CREDITS; i++)
+      directed[held].push_back(next_fragment(bank_context((held_context + i) % BANKS)));
+    waited = 0;
+    while (engine_credits[held] != 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (engine_credits[held] != 0)
+      fail($sformatf("verdict hold: link %0d still holds %0d verdict credits", held, engine_credits[held]));
+
+    // its next command is merged and its verdict waits for a credit
+    directed[held].push_back(next_fragment(held_context));
+    cycles(30);
+    directed[other].push_back(next_fragment(other_context));
+    directed[other].push_back(next_fragment(side_context));
+    cycles(IDLE_LATENCY + 40);
+
+    foreach (watched[w]) begin
+      found = 0;
+      foreach (log_context[i])
+        if (log_context[i] == watched[w]) begin
+          found = 1;
+          latency = int'(log_verdict[i] - log_sent[i]);
+          if (w == 0)
+            fail($sformatf("verdict hold: context %0d answered on link %0d, whose core returned no credit",
+                           watched[w], log_link[i]));
+          else if (latency != IDLE_LATENCY)
+            fail($sformatf("verdict hold: context %0d on link %0d took %0d cycles while link %0d withheld its verdict credits, uncontended %0d",
+                           watched[w], log_link[i], latency, held, IDLE_LATENCY));
+        end
+      if (w > 0 && found == 0)
+        fail($sformatf("verdict hold: no verdict for context %0d on link %0d while link %0d withheld its verdict credits with context %0d waiting",
+                       watched[w], other, held, held_context));
+    end
+
+    withhold[held] = 1'b0;
+    wait_quiet(2000);
+    found = 0;
+    foreach (log_context[i])
+      if (log_context[i] == held_context)
+        found = 1;
+    if (found == 0)
+      fail($sformatf("verdict hold: no verdict for context %0d once link %0d returned its credits",
+                     held_context, held));
+    foreach (watched[i])
+      watch[watched[i]] = 1'b0;
+  endtask
+
+  task automatic test_verdict_hold();
+    int bank;
+    int held;
+    int other;
+    int held_context;
+    int other_context;
+    int side_context;
+
+    traffic(0);
+    // the case of the defect report: link 3 waits in bank 4, link 0 sends to
+    // bank 4 and bank 5
+    verdict_hold_case(3, 0, 1980, 1308, 1477);
+    for (int round = 0; round < 6; round++) begin
+      bank = below(BANKS);
+      held = below(LINKS);
+      other = (held + 1 + below(LINKS - 1)) % LINKS;
+      held_context = bank_context(bank);
+      do
+        other_context = bank_context(bank);
+      while (other_context == held_context);
+      side_context = bank_context((bank + 1 + below(BANKS - 1)) % BANKS);
+      verdict_hold_case(held, other, held_context, other_context, side_context);
+    end
+  endtask
+
   task automatic test_backpressure();
+    // twelve runs at most, so this run holds the verdict hold cases
+    test_verdict_hold();
+
     prompt_returns();
     context_mode = MODE_UNIFORM;
     traffic(100);
@@ -2946,6 +3048,7 @@ module fre_tb;
       "latency":      test_latency();
       "collide":      test_collide();
       "backpressure": test_backpressure();
+      "verdict_hold": test_verdict_hold();
       "reset":        test_reset();
       "ring":         test_ring();
       "bist":         test_bist();

@@ -15,6 +15,12 @@ set_case_analysis 0 [get_ports {core_clk ring_clk}]
 # timed in this mode. The shift muxes are held on scan_clk at their own pins.
 set_case_analysis 1 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/A2}]
 set_case_analysis 0 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/B2}]
+# The eight BIST bank gates have their SE pin on test_mode, which is 1 here,
+# so they pass every edge of scan_clk. With SE at 1 the timer disables the
+# gate's only rising CLK to GCLK arc and leaves the BIST bank registers
+# untimed, so SE is held at 0 on these gates' own pins, where the timer keeps
+# that arc. The other gates have SE on scan_en, which stays free.
+set_case_analysis 0 [get_pins {g_bank[*].u_bist_bank.u_clock_gate.u_icg/SE}]
 
 source $sdc_dir/fre_common.sdc
 source /opt/signoff/sdc.tcl

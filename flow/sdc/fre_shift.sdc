@@ -22,6 +22,13 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional clocks reach only the group and ring muxes, which test_mode
 # holds on the scan clocks.
 set_case_analysis 0 [get_ports {core_clk ring_clk}]
+# Every clock gate has its SE pin on scan_en or test_mode, both 1 here, so
+# each gate passes every edge of its group clock. With SE at 1 the timer
+# disables the gate's only rising CLK to GCLK arc and leaves the flops behind
+# the gate untimed. SE is therefore held at 0 on the gates' own pins, where
+# the timer keeps that arc, so the flops behind every gate are timed on the
+# edges that the gate passes in this mode.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
 
 source $sdc_dir/fre_common.sdc
 source /opt/signoff/sdc.tcl
