@@ -184,13 +184,21 @@ set summary_before [slack_summary]
 puts $summary_before
 step_done "timing before"
 
-# The clock trees stay as built.
+# The clock trees stay as built. The clock gates are held after the func
+# pass's repair_design and slow-net buffers, as in the route stage, since a
+# buffer cannot go before a held gate's enable.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(clkbuf|clkload|delaybuf)} $name] || [string match ICG* $master]
+  if {[regexp {^(clkbuf|clkload|delaybuf)} $name]
       || [regexp {^u_clocking\.(g_group|g_shift|u_ring_mux|u_scan_delay|u_ring_delay)} [string map {\\ ""} $name]]} {
     $inst setDoNotTouch 1
+  }
+}
+proc hold_clock_gates {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
 }
 
@@ -208,6 +216,9 @@ set slew_buffers 0
 set dbu_eco [[ord::get_db_tech] getDbUnitsPerMicron]
 set skew_note "core clock skew: not trimmed in this pass"
 set retapped_nets {}
+if {$eco_pass ne "func"} {
+  hold_clock_gates
+}
 if {$eco_pass eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
 
@@ -260,6 +271,7 @@ if {$eco_pass eq "func"} {
   }
   puts "slow data nets: $data_buffers buffered"
   set_max_transition 320 [current_design]
+  hold_clock_gates
 
   # core clock skew
   # The clock stage's leaf-slew buffers hang below a leaf net, so their

@@ -114,10 +114,13 @@ if {$route_from ne "detail"} {
   # ECO on extracted parasitics mends the few it leaves.
   set setup_margin 15
   set hold_margin 11
+  # The clock trees stay as built. The clock gates are held only after
+  # repair_design, which skips clock nets but may buffer a gate's enable,
+  # and cannot put a buffer before a held pin (RSZ-3006 on a net of the
+  # verdict crossbar that drives a gate's ENA among its loads).
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(clkbuf|clkload|delaybuf)} $name] || [string match ICG* $master]
+    if {[regexp {^(clkbuf|clkload|delaybuf)} $name]
         || [regexp {^u_clocking\.(g_group|g_shift|u_ring_mux|u_scan_delay|u_ring_delay)} $name]} {
       $inst setDoNotTouch 1
     }
@@ -125,6 +128,11 @@ if {$route_from ne "detail"} {
   set cells_before [llength [[ord::get_db_block] getInsts]]
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
   repair_design -slew_margin 20 -cap_margin 20
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/6_route_congestion_repair_design.rpt

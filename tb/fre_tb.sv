@@ -1801,6 +1801,7 @@ module fre_tb;
   // waiting for one, holds back nothing of another link: that link's
   // commands for other contexts of the bank, and of another bank, get their
   // verdicts in the uncontended latency while the credits stay withheld.
+  // Its command for the waiting context, though, waits behind that verdict.
   task automatic verdict_hold_case(input int held, input int other, input int held_context,
                                    input int other_context, input int side_context);
     int waited;
@@ -1858,15 +1859,27 @@ module fre_tb;
                        watched[w], other, held, held_context));
     end
 
+    // the other link's command for the waiting context waits behind it
+    directed[other].push_back(next_fragment(held_context));
+    cycles(IDLE_LATENCY + 40);
+    foreach (log_context[i])
+      if (log_context[i] == held_context)
+        fail($sformatf("verdict hold: context %0d answered on link %0d ahead of its verdict waiting on link %0d",
+                       held_context, log_link[i], held));
+
     withhold[held] = 1'b0;
     wait_quiet(2000);
     found = 0;
     foreach (log_context[i])
-      if (log_context[i] == held_context)
-        found = 1;
-    if (found == 0)
-      fail($sformatf("verdict hold: no verdict for context %0d once link %0d returned its credits",
-                     held_context, held));
+      if (log_context[i] == held_context) begin
+        if (found == 0 && log_link[i] != held)
+          fail($sformatf("verdict hold: context %0d answered first on link %0d, merged first from link %0d",
+                         held_context, log_link[i], held));
+        found = found + 1;
+      end
+    if (found != 2)
+      fail($sformatf("verdict hold: %0d verdicts for context %0d once link %0d returned its credits, 2 sent",
+                     found, held_context, held));
     foreach (watched[i])
       watch[watched[i]] = 1'b0;
   endtask
@@ -1881,10 +1894,10 @@ module fre_tb;
 
     traffic(0);
     // the case of the defect report: link 3 waits in bank 4, link 0 sends to
-    // bank 4 and bank 5
+    // bank 4 and bank 5; then a case in every bank
     verdict_hold_case(3, 0, 1980, 1308, 1477);
-    for (int round = 0; round < 6; round++) begin
-      bank = below(BANKS);
+    for (int round = 0; round < BANKS; round++) begin
+      bank = round;
       held = below(LINKS);
       other = (held + 1 + below(LINKS - 1)) % LINKS;
       held_context = bank_context(bank);
