@@ -184,12 +184,14 @@ set summary_before [slack_summary]
 puts $summary_before
 step_done "timing before"
 
-# The clock trees stay as built. The clock gates are held after the func
-# pass's repair_design and slow-net buffers, as in the route stage, since a
-# buffer cannot go before a held gate's enable.
+# The clock trees stay as built. The clock gates are let go for the func
+# pass's repair_design and slow-net buffers and held again after them, as in
+# the route stage, since a buffer cannot go before a held gate's enable.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clkbuf|clkload|delaybuf)} $name]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf)} $name]
       || [regexp {^u_clocking\.(g_group|g_shift|u_ring_mux|u_scan_delay|u_ring_delay)} [string map {\\ ""} $name]]} {
     $inst setDoNotTouch 1
   }

@@ -114,13 +114,16 @@ if {$route_from ne "detail"} {
   # ECO on extracted parasitics mends the few it leaves.
   set setup_margin 15
   set hold_margin 11
-  # The clock trees stay as built. The clock gates are held only after
-  # repair_design, which skips clock nets but may buffer a gate's enable,
-  # and cannot put a buffer before a held pin (RSZ-3006 on a net of the
-  # verdict crossbar that drives a gate's ENA among its loads).
+  # The clock trees stay as built. The clock gates, which the clock stage
+  # holds, are let go for repair_design and held again after it:
+  # repair_design skips clock nets but may buffer a gate's enable, and
+  # cannot put a buffer before a held pin (RSZ-3006 on a net of the verdict
+  # crossbar that drives a gate's ENA among its loads).
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {^(clkbuf|clkload|delaybuf)} $name]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf)} $name]
         || [regexp {^u_clocking\.(g_group|g_shift|u_ring_mux|u_scan_delay|u_ring_delay)} $name]} {
       $inst setDoNotTouch 1
     }
