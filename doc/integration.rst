@@ -243,8 +243,13 @@ Register ring and BIST
 The ring master addresses an engine by hop count, so the four engines need no
 strap pins. A request for the first engine after the master carries hop 0,
 for the next hop 1, and so on. Each node serves one access at a time and
-answers busy (status 1) to a second one, so the master must retry on a busy
-status. An access takes at most eight ring cycles plus one core cycle.
+answers busy (status 1) to a second one. The master keeps at most one
+request outstanding for each node and retries a busy request only after its
+busy response has come back: a response leaves only in an empty slot, so
+requests reaching a busy node in every cycle would hold its response back
+without end. From the ring edge that takes a request to the ring edge that
+sends its response, an access takes at most eight ring cycles plus one core
+cycle, when a slot is free then.
 
 A packet is 48 bits: hop in bits 3:0, tag in 7:4, response in 8, write in 9,
 status in 11:10, address in 15:12 and data in 47:16. The sequence below starts

@@ -164,7 +164,8 @@ While a BIST run or its record clearing is in progress, the command buffers
 keep accepting commands for which the core holds credits. Those commands wait
 in the buffer and are processed once the run has ended, and their credits are
 returned then. A command that left its buffer before dispatch stopped is
-merged before the run, and its verdict appears before the march starts.
+merged before the run. Its verdict reaches the east buffer before the march
+starts, and leaves when the link holds a verdict credit.
 
 Verdict link
 ------------
@@ -209,11 +210,18 @@ it (forwarding). The block sustains at least 3.0 commands a cycle over
 uniformly spread contexts with all four links sending at full rate and
 returning verdict credits at once.
 
+A verdict that waits for its link's credit holds back no verdict of another
+link, except a later verdict of its own context. Its entry in the bank's
+east buffer stays taken, though, and the links share each bank's east buffer
+and queue, so a core that keeps sending while it returns verdict credits late
+can fill them, and the other links' commands for those banks then wait too.
+
 Inside a bank a command waits while an older command for its context is still
 queued, and while its context is being written back. A command that is
 blocked only because the SRAM port is busy with a write is passed by at most
 two younger forwarding commands. After that, forwarding stops until the
-blocked command has read, so every command is served in bounded time.
+blocked command has read, so every command is served in bounded time as long
+as every core returns its verdict credits in bounded time.
 
 Ring packet
 -----------
@@ -224,13 +232,13 @@ is one register stage on ``ring_clk``.
 ======= ============ ===================================================
 Bits    Field        Meaning
 ======= ============ ===================================================
-3:0     hop          nodes still to pass; a request is for this node when 0
+3:0     hop          nodes still to pass; a request is for this node when 0; 0 in a response
 7:4     tag          set by the ring master, returned in the response
 8       response     0 request, 1 response
 9       write        1 write, 0 read (returned in the response)
 11:10   status       response only: 0 done, 1 busy, 2 core reset, 3 bad address
 15:12   address      register address
-47:16   data         write data, or read data in a response
+47:16   data         write data; in a response, the read data of a read with status 0, else 0
 ======= ============ ===================================================
 
 A node handles each incoming slot as follows. A request with ``hop`` not zero
@@ -241,8 +249,18 @@ serving an earlier access, the slot leaves in the next cycle as a busy
 response (status 1, data zero) with the request's tag, write and address.
 When an access finishes, its response (status 0, 2 or 3) leaves in the first
 cycle in which the node has no other packet to send. An access crosses into
-the core domain and back, which takes at most eight ring cycles plus one core
-cycle. Requests are answered with status 2, and their writes are dropped,
+the core domain and back: from the ring edge that takes the request to the
+ring edge that sends its response takes at most eight ring cycles plus one
+core cycle, when a slot is free then. The node keeps the access until its
+handshake is idle, so it takes a new request from the second ring edge after
+the one that sends the response; a request sampled at the edge before may
+still be answered busy.
+
+A response leaves only in an empty slot, and a busy answer fills the slot, so
+hop-0 requests that reach a busy node in every cycle hold its response back
+without end. The ring master therefore keeps at most one request outstanding
+for each node, and retries a request answered busy only after that busy
+response has come back. Requests are answered with status 2, and their writes are dropped,
 while the core domain is in reset.
 
 Registers
@@ -263,6 +281,11 @@ Address Name                      Access Contents
                                          read of the last run; bit 31 valid
 8..15   ``SIGN0`` .. ``SIGN7``    R      signature of macro ``n`` from the last run
 ======= ========================= ====== ===================================================
+
+The last run is the one whose march started last: from the start of a run's
+march, ``STATUS`` bits 15:8, ``FAIL`` and the signatures follow that run,
+while ``STATUS`` bit 3 keeps the result of the last finished run until this
+one finishes.
 
 A read or write of any other address, and a write to a register other than
 ``CONTROL``, is answered with status 3 and changes nothing. A write to
@@ -334,13 +357,17 @@ both            As both rows above.
 
 After either reset the two sides of the register crossing each wait until
 the other side's handshake level is low before they serve or send, so a
-reset of one domain never replays an earlier access.
+reset of one domain never replays an earlier access. After a ring reset, a
+request that comes while the ring side still waits for the core side's
+handshake is answered busy until the core side has finished the interrupted
+access.
 
 Test modes
 ----------
 
 ``test_mode`` is 0 in the functional and BIST modes and may change only while
-``core_clk``, ``ring_clk`` and ``scan_clk`` are stopped low. While it is 1
+``core_clk``, ``ring_clk`` and ``scan_clk`` are stopped low. If it goes to 1
+and back with no ``scan_clk`` pulse, every register is left as it was. While it is 1
 the synchronized resets are held inactive, and every register is clocked from
 ``scan_clk``. In shift (``scan_en`` 1) the flops are in four groups, and group
 ``g`` is clocked by ``scan_clk`` delayed by ``g`` ns. In capture (``scan_en``

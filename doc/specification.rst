@@ -25,7 +25,7 @@ Command crossbar    ``fre_cmd_xbar``       1      per-bank round-robin arbiters,
 Conflict queue      ``fre_conflict_queue`` 8      ``QUEUE_DEPTH`` entries, same-context order, issue select
 Bank pipeline       ``fre_bank_pipe``      8      issue, update with forwarding, write back, verdict, east credits
 Record update       ``fre_record_update``  8      combinational merge of one command into one record
-Verdict crossbar    ``fre_vrd_xbar``       1      six-entry verdict buffer per bank, per-link arbiters
+Verdict crossbar    ``fre_vrd_xbar``       1      six-entry verdict buffer per bank, oldest entry whose link holds a credit and whose context has no older entry, per-link arbiters
 Verdict ports       ``fre_port_out``       4      output register, verdict credit counter
 Ring node           ``fre_ring_node``      1      ring stage, hop count, busy answers
 Registers           ``fre_regs``           1      register file and the ring-to-core handshake

@@ -60,7 +60,7 @@ reason = "request and acknowledge levels of the ring access handshake, each thro
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 to = ["u_clocking.u_core_reset_sync.u_sync.stage", "u_clocking.u_core_reset_ring_sync.u_sync.stage", "u_clocking.u_ring_reset_sync.u_sync.stage", "u_clocking.u_ring_reset_core_sync.u_sync.stage"]
-reason = "asynchronous assertion, release through a two-flop synchronizer in each domain that sees the reset"
+reason = "each pin reaches every domain that it resets through that domain's two-flop synchronizer, for assertion and release alike, and each domain resets synchronously"
 
 [[crossing]]
 scheme = "qualified"
