@@ -162,7 +162,10 @@ check-cells:
 	$(CHECK_OPENROAD) scripts/check_cells.tcl
 
 # A copy of the database whose shift tap 3 has plain buffers for its delay
-# cells, so group 3 clocks about 0.75 ns early and its offset must fail.
+# cells, so group 3 clocks about 0.75 ns early and its offset must fail. Then
+# the database as built against capture constraints whose scan_en bound is
+# 1.7 ns, 0.1 ns after the input delay, which the path to the shift mux
+# selects must miss.
 define clock_fault_tcl
 read_db $$::env(BUILD_DIR)/6_final.odb
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -194,6 +197,20 @@ check-clocks-fault:
 	  echo "check-clocks-fault: the clock check failed on the shortened tap, as it must"; \
 	else \
 	  echo "check-clocks-fault: FAIL, the clock check did not find the shortened tap"; exit 1; \
+	fi
+	mkdir -p $(FAULT_DIR)/bound/reports
+	cp flow/sdc/fre_common.sdc $(FAULT_DIR)/bound/
+	sed 's/^set_max_delay 6600 -from \[get_ports scan_en\]/set_max_delay 1700 -from [get_ports scan_en]/' \
+	  flow/sdc/fre_capture.sdc > $(FAULT_DIR)/bound/fre_capture.sdc
+	grep -q "^set_max_delay 1700 -from" $(FAULT_DIR)/bound/fre_capture.sdc
+	for file in 6_final.odb 6_route.spef 6_eco.spef; do \
+	  if [ -f $(BUILD_DIR)/$$file ]; then ln -sf $(abspath $(BUILD_DIR))/$$file $(FAULT_DIR)/bound/$$file; fi; \
+	done
+	BUILD_DIR=$(FAULT_DIR)/bound CAPTURE_SDC=$(FAULT_DIR)/bound/fre_capture.sdc $(CHECK_OPENROAD) scripts/check_clocks.tcl; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^scan_en to .* FAIL$$" $(FAULT_DIR)/bound/reports/check_clocks.rpt; then \
+	  echo "check-clocks-fault: the clock check failed on a scan_en path slower than its bound, as it must"; \
+	else \
+	  echo "check-clocks-fault: FAIL, the clock check passed a scan_en path slower than its bound"; exit 1; \
 	fi
 
 # A copy of the database with every second RVT or LVT logic cell on its SLVT

@@ -25,6 +25,13 @@ set offset_limit 100.0
 set ring_limit 100.0
 set tree_limit 50.0
 
+# The capture constraints bound scan_en to the shift mux selects. The check
+# reads that bound from the constraints; CAPTURE_SDC names another file.
+set capture_sdc $root_dir/flow/sdc/fre_capture.sdc
+if {[info exists ::env(CAPTURE_SDC)]} {
+  set capture_sdc $::env(CAPTURE_SDC)
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -43,23 +50,35 @@ if {[info exists ::env(CLOCK_MODE)]} {
   }
   read_database $odb_file
   set ::clock_tree_built 1
-  read_sdc $root_dir/flow/sdc/fre_$mode.sdc
+  if {$mode eq "capture"} {
+    read_sdc $capture_sdc
+  } else {
+    read_sdc $root_dir/flow/sdc/fre_$mode.sdc
+  }
 
   if {$mode eq "shift"} {
-    # Every ICGx1 has its SE pin on test_mode or scan_en, which shift holds
-    # at 1. A fall-only arc of the cell is then always enabled, and the timer
-    # drops the unconditional CLK to GCLK arc that carries the rising edge,
-    # so the flops behind the gates would see only the falling edge, 2 ns
-    # late. We hold the clock mux selects at their pins instead, which
-    # leaves every group on its tap and the gates passing both edges.
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    set_case_analysis 1 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/B2 u_clocking.u_ring_mux.u_mux/B2}]
-    set_case_analysis 0 [get_pins {u_clocking.g_group[*].u_group_mux.u_mux/A2 u_clocking.u_ring_mux.u_mux/A2}]
-    set_case_analysis 1 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/B2}]
-    set_case_analysis 0 [get_pins {u_clocking.g_shift[*].u_shift_mux.u_mux/A2}]
+    # The shift constraints hold every clock gate's SE pin at 0, so the
+    # gates pass the rising edge in the timer as they do in the mode.
     set clocks {0 shift_group0 1 shift_group1 2 shift_group2 3 shift_group3 ring shift_ring}
   } elseif {$mode eq "func"} {
     set clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk ring ring_clk}
+  } elseif {$mode eq "capture"} {
+    # The constraints hold the shift mux selects, A2 and B2, at their pins,
+    # so the timer stops the scan_en paths there. This session holds the tap
+    # inputs (B1) low instead, which leaves each mux on scan_clk and B2
+    # reached from scan_en. A2, behind the select inverter, is then a gating
+    # input of the clock, where the timer reports no data arrival, so the
+    # inverter's input stands for it.
+    set clocks {}
+    set shift_muxes {}
+    foreach group {1 2 3} {
+      lappend shift_muxes "u_clocking.g_shift\[$group\].u_shift_mux.u_mux"
+    }
+    foreach mux $shift_muxes {
+      unset_case_analysis [get_pins $mux/A2]
+      unset_case_analysis [get_pins $mux/B2]
+      set_case_analysis 0 [get_pins $mux/B1]
+    }
   } else {
     error "unknown mode $mode"
   }
@@ -67,8 +86,11 @@ if {[info exists ::env(CLOCK_MODE)]} {
 
   # Skew and offsets are figures of the tree at SS. The 5% OCV derates of
   # the mode constraints belong to the timing checks, and would stretch a
-  # 1.0 ns tap to 1.05 ns here.
-  unset_timing_derate
+  # 1.0 ns tap to 1.05 ns here. The scan_en bound of capture is such a
+  # check, so that session keeps them.
+  if {$mode ne "capture"} {
+    unset_timing_derate
+  }
   read_spef $spef_file
 
   # Only the outputs that drive nothing, such as the tree's dummy loads, may
@@ -122,6 +144,7 @@ if {[info exists ::env(CLOCK_MODE)]} {
   # Any other cell on the tree stops the check, because its sense and
   # sinks would be guessed.
   proc clock_sinks {net} {
+    global macro_pins
     set flops {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -132,7 +155,9 @@ if {[info exists ::env(CLOCK_MODE)]} {
       set cell [$master getName]
       if {[regexp {^(SDF|DFF|DHL|DLL)} $cell]} {
         lappend flops $iterm
-      } elseif {[$master isBlock] || [drives_nothing $inst]} {
+      } elseif {[$master isBlock]} {
+        lappend macro_pins $iterm
+      } elseif {[drives_nothing $inst]} {
         continue
       } elseif {[regexp {^(BUF|ICG)} $cell]} {
         set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
@@ -167,7 +192,43 @@ if {[info exists ::env(CLOCK_MODE)]} {
     return $best
   }
 
+  # scan_en to the shift mux selects, late arrivals at SS against the bound
+  # of the capture constraints, which counts from the scan_clk edge
+  if {$mode eq "capture"} {
+    set handle [open $capture_sdc]
+    set sdc_text [read $handle]
+    close $handle
+    if {![regexp -line {^set_max_delay (\S+) -from \[get_ports scan_en\]} $sdc_text -> bound]} {
+      error "no set_max_delay from scan_en in $capture_sdc"
+    }
+    set pins {}
+    foreach mux $shift_muxes {
+      lappend pins [string map {u_mux u_select_inv} $mux]/A $mux/B2
+    }
+    tee -variable text -quiet report_tns
+    set selects {}
+    foreach pin $pins {
+      tee -variable text -quiet [list report_arrival [get_pins $pin]]
+      set late ""
+      foreach {- value} [regexp -all -inline {\(scan_clk \^\) [rf] [-0-9.]+:([-0-9.]+)} $text] {
+        if {$late eq "" || $value > $late} {
+          set late $value
+        }
+      }
+      if {$late eq ""} {
+        error "no scan_en arrival at $pin: [string trim $text]"
+      }
+      dict set selects [string map {\\ ""} $pin] $late
+    }
+    set handle [open $report_dir/check_clocks_capture.data w]
+    puts $handle [dict create mode capture bound $bound sdc $capture_sdc selects $selects]
+    close $handle
+    puts "check_clocks: capture arrivals at [dict size $selects] shift mux selects written"
+    exit 0
+  }
+
   # arrivals by group
+  set macro_pins {}
   set data [dict create mode $mode]
   set reached {}
   foreach {group clock} $clocks {
@@ -197,6 +258,15 @@ if {[info exists ::env(CLOCK_MODE)]} {
     dict set data $group [dict create clock $clock times $times earliest $earliest latest $latest \
       mux [clock_arrival [sta_pin [$mux findITerm Y]] $clock]]
   }
+
+  # macro clock pins below the core clock muxes
+  set macro_times {}
+  set macro_names {}
+  foreach iterm [expr {$mode eq "func" ? $macro_pins : {}}] {
+    lappend macro_times [clock_arrival [sta_pin $iterm] [dict get $clocks 0]]
+    lappend macro_names [string map {\\ ""} [[$iterm getInst] getName]]
+  }
+  dict set data macros [dict create times $macro_times names $macro_names]
 
   # Every register outside the macros must belong to exactly one group.
   set missed {}
@@ -233,7 +303,7 @@ if {[catch {
   }
   file mkdir $report_dir $build_dir/logs
   set modes {}
-  foreach mode {func shift} {
+  foreach mode {func shift capture} {
     set data_file $report_dir/check_clocks_$mode.data
     file delete $data_file
     set log_file $build_dir/logs/check_clocks_$mode.log
@@ -277,6 +347,7 @@ if {[catch {
 
   set func [dict get $modes func]
   set shift [dict get $modes shift]
+  set capture [dict get $modes capture]
 
   # skew
   foreach group {0 1 2 3} {
@@ -290,7 +361,16 @@ if {[catch {
   foreach group {0 1 2 3} {
     lappend core_times {*}[dict get $func $group times]
   }
-  row "core_clk skew" [arrivals $core_times] "<= $skew_limit" [limit [spread $core_times] $skew_limit]
+  # The requirement's core clock skew counts every sink of core_clk, the
+  # macro clock pins too.
+  set macro_times [dict get $func macros times]
+  if {[llength $macro_times] != 8} {
+    fail "[llength $macro_times] macro clock pins below the core clock muxes, expected 8"
+  }
+  set sink_times [concat $core_times $macro_times]
+  row "core_clk skew, every sink" [arrivals $sink_times] "<= $skew_limit" [limit [spread $sink_times] $skew_limit]
+  row "core_clk skew, flops" [arrivals $core_times] "" info
+  row "core_clk macro clock pins" [arrivals $macro_times] "" info
   foreach group {0 1 2 3} {
     row "core_clk group $group" [arrivals [dict get $func $group times]] "" info
   }
@@ -319,12 +399,19 @@ if {[catch {
       [limit [expr {abs($difference)}] $tree_limit]
   }
 
+  # scan_en to the shift mux selects in capture
+  set bound [dict get $capture bound]
+  dict for {pin late} [dict get $capture selects] {
+    row "scan_en to $pin" [list "" "" "" "" $late] "<= $bound" [limit $late $bound]
+  }
+
   # report
   set report_file $report_dir/check_clocks.rpt
   set report [open $report_file w]
   puts $report "Clock skew and offsets at SS, late rising arrivals at the flops' clock pins (ps)"
   puts $report "database $odb_file, parasitics $spef_file"
   puts $report "core_clk and ring_clk from the func constraints, shift group clocks from the shift constraints"
+  puts $report "scan_en to the shift mux selects from [dict get $capture sdc]"
   puts $report ""
   puts $report [format "%-38s %6s %8s %8s %8s %9s  %-16s %s" "" flops min mean max measured target result]
   foreach entry $rows {
@@ -338,8 +425,14 @@ if {[catch {
   puts $report "Skew rows measure max - min. Insertion counts from the clock port, so a shift"
   puts $report "group's includes its taps. The arrivals are nominal SS delays, without the"
   puts $report "5% OCV derates of the mode constraints, which the timing checks apply. The shift"
-  puts $report "session holds the clock mux selects at their pins instead of test_mode and"
-  puts $report "scan_en at the ports, so that the clock gates pass the rising edge."
+  puts $report "constraints hold every clock gate's SE pin at 0, so that the gates pass the"
+  puts $report "rising edge."
+  puts $report "The core_clk skew counts the flops and the eight macro clock pins. The scan_en"
+  puts $report "rows give the latest arrival at each shift mux's B2 select and at the input of"
+  puts $report "its select inverter, which drives A2 (the inverter's own delay is not in them),"
+  puts $report "with the input delay and the derates of the capture constraints, against their"
+  puts $report "set_max_delay; the capture session holds the tap inputs of the shift muxes low"
+  puts $report "in place of their selects."
   puts $report ""
   puts $report "Earliest and latest flops"
   foreach {mode data} [list shift $shift func $func] {
