@@ -9,6 +9,8 @@ module fre_tb;
   localparam int TAGS = 4096;
   localparam int BUFFER_DEPTH = 4;
   localparam int VERDICT_CREDITS = 4;
+  // verdicts that a test parks in one bank: the six-entry east buffer less one
+  localparam int EAST_WAIT = 5;
   localparam int IDLE_LATENCY = 9;
   localparam int FORWARD_LIMIT = 2;
   localparam int CLEAR_MIN_CYCLES = 256;
@@ -1797,6 +1799,34 @@ module fre_tb;
     context_mode = MODE_UNIFORM;
   endtask
 
+  // a context of the bank that no command of the case has used yet
+  function automatic int fresh_context(input int bank, ref int used [$]);
+    int context_id;
+    do
+      context_id = bank_context(bank);
+    while (context_id inside {used});
+    used.push_back(context_id);
+    return context_id;
+  endfunction
+
+  // every verdict credit back with its link
+  task automatic await_verdict_credits();
+    int waited;
+    bit short;
+    waited = 0;
+    do begin
+      short = 1'b0;
+      for (int link = 0; link < LINKS; link++)
+        if (engine_credits[link] != VERDICT_CREDITS)
+          short = 1'b1;
+      if (short)
+        @(posedge core_clk);
+      waited = waited + 1;
+    end while (short && waited < 200);
+    if (short)
+      fail("verdict credits not all returned before a verdict hold case");
+  endtask
+
   // A core that returns no verdict credit, with a verdict of some bank
   // waiting for one, holds back nothing of another link: that link's
   // commands for other contexts of the bank, and of another bank, get their
@@ -1808,9 +1838,27 @@ module fre_tb;
     int found;
     int latency;
     int watched [3];
+    int used [$];
 
     wait_quiet(2000);
     prompt_returns();
+    await_verdict_credits();
+    used = '{held_context, other_context, side_context};
+
+    // the held link spends its verdict credits on the other banks
+    withhold[held] = 1'b1;
+    for (int i = 1; i <= VERDICT_CREDITS; i++)
+      directed[held].push_back(next_fragment(fresh_context((held_context + i) % BANKS, used)));
+    waited = 0;
+    while (engine_credits[held] != 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (engine_credits[held] != 0)
+      fail($sformatf("verdict hold: link %0d still holds %0d verdict credits", held, engine_credits[held]));
+
+    // The log starts here, so that a drain command's context is not taken
+    // for a watched one.
     log_link.delete();
     log_context.delete();
     log_serial.delete();
@@ -1821,18 +1869,6 @@ module fre_tb;
     watched = '{held_context, other_context, side_context};
     foreach (watched[i])
       watch[watched[i]] = 1'b1;
-
-    // the held link spends its verdict credits on the other banks
-    withhold[held] = 1'b1;
-    for (int i = 1; i <= VERDICT_CREDITS; i++)
-      directed[held].push_back(next_fragment(bank_context((held_context + i) % BANKS)));
-    waited = 0;
-    while (engine_credits[held] != 0 && waited < 200) begin
-      @(posedge core_clk);
-      waited = waited + 1;
-    end
-    if (engine_credits[held] != 0)
-      fail($sformatf("verdict hold: link %0d still holds %0d verdict credits", held, engine_credits[held]));
 
     // its next command is merged and its verdict waits for a credit
     directed[held].push_back(next_fragment(held_context));
@@ -1884,6 +1920,129 @@ module fre_tb;
       watch[watched[i]] = 1'b0;
   endtask
 
+  // Verdicts of one context keep their merge order whatever else waits in
+  // the bank: up to five verdicts wait there, from a link that keeps its
+  // credits withheld and from one that returns them, with one of them, at
+  // any place in that order, for the context under test. Another link's
+  // command for another context of the bank, and for another bank, gets its
+  // verdict in the uncontended latency, and its command for the waiting
+  // context waits behind it. Every place and every mix of waiting links is
+  // taken in every bank.
+  task automatic verdict_order_case(input int bank, input int count, input int place, input int mix,
+                                    input int base);
+    int held;
+    int keep;
+    int free_link;
+    int other;
+    int waited;
+    int found;
+    int latency;
+    int held_context;
+    int other_context;
+    int side_context;
+    int filler;
+    int used [$];
+    int watched [3];
+
+    held = base;
+    keep = (base + 1) % LINKS;
+    free_link = (base + 2) % LINKS;
+    other = (base + 3) % LINKS;
+    wait_quiet(2000);
+    prompt_returns();
+    await_verdict_credits();
+    used.delete();
+    held_context = fresh_context(bank, used);
+    other_context = fresh_context(bank, used);
+    side_context = fresh_context((bank + 1 + below(BANKS - 1)) % BANKS, used);
+    watched = '{held_context, other_context, side_context};
+
+    // three links spend their verdict credits on the other banks
+    withhold[held] = 1'b1;
+    withhold[keep] = 1'b1;
+    withhold[free_link] = 1'b1;
+    for (int i = 1; i <= VERDICT_CREDITS; i++) begin
+      directed[held].push_back(next_fragment(fresh_context((bank + i) % BANKS, used)));
+      directed[keep].push_back(next_fragment(fresh_context((bank + i) % BANKS, used)));
+      directed[free_link].push_back(next_fragment(fresh_context((bank + i) % BANKS, used)));
+    end
+    waited = 0;
+    while ((engine_credits[held] != 0 || engine_credits[keep] != 0 || engine_credits[free_link] != 0)
+           && waited < 300) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (engine_credits[held] != 0 || engine_credits[keep] != 0 || engine_credits[free_link] != 0)
+      fail("verdict order: the waiting links still hold verdict credits");
+
+    // The log starts here, so that a drain command's context is not taken
+    // for a watched one.
+    log_link.delete();
+    log_context.delete();
+    log_serial.delete();
+    log_early.delete();
+    log_late.delete();
+    log_sent.delete();
+    log_verdict.delete();
+    foreach (watched[i])
+      watch[watched[i]] = 1'b1;
+
+    // the waiting verdicts, merged in this order
+    for (int i = 0; i < count; i++) begin
+      if (i == place) begin
+        directed[held].push_back(next_fragment(held_context));
+      end else begin
+        filler = fresh_context(bank, used);
+        directed[((mix >> i) & 1) ? free_link : keep].push_back(next_fragment(filler));
+      end
+      cycles(3);
+    end
+    cycles(20);
+    withhold[free_link] = 1'b0;
+    cycles(20);
+
+    directed[other].push_back(next_fragment(other_context));
+    directed[other].push_back(next_fragment(side_context));
+    cycles(IDLE_LATENCY + 10);
+    for (int w = 1; w < 3; w++) begin
+      found = 0;
+      foreach (log_context[i])
+        if (log_context[i] == watched[w]) begin
+          found = 1;
+          latency = int'(log_verdict[i] - log_sent[i]);
+          if (latency != IDLE_LATENCY)
+            fail($sformatf("verdict order: context %0d on link %0d took %0d cycles with %0d verdicts waiting in bank %0d, uncontended %0d",
+                           watched[w], log_link[i], latency, count, bank, IDLE_LATENCY));
+        end
+      if (found == 0)
+        fail($sformatf("verdict order: no verdict for context %0d on link %0d with %0d verdicts waiting in bank %0d",
+                       watched[w], other, count, bank));
+    end
+
+    directed[other].push_back(next_fragment(held_context));
+    cycles(IDLE_LATENCY + 20);
+    foreach (log_context[i])
+      if (log_context[i] == held_context)
+        fail($sformatf("verdict order: context %0d answered on link %0d ahead of its verdict waiting on link %0d (%0d waiting in bank %0d, place %0d, mix %0d)",
+                       held_context, log_link[i], held, count, bank, place, mix));
+
+    withhold[held] = 1'b0;
+    withhold[keep] = 1'b0;
+    wait_quiet(2000);
+    found = 0;
+    foreach (log_context[i])
+      if (log_context[i] == held_context) begin
+        if (found == 0 && log_link[i] != held)
+          fail($sformatf("verdict order: context %0d answered first on link %0d, merged first from link %0d",
+                         held_context, log_link[i], held));
+        found = found + 1;
+      end
+    if (found != 2)
+      fail($sformatf("verdict order: %0d verdicts for context %0d, 2 sent", found, held_context));
+    foreach (watched[i])
+      watch[watched[i]] = 1'b0;
+  endtask
+
   task automatic test_verdict_hold();
     int bank;
     int held;
@@ -1907,6 +2066,12 @@ module fre_tb;
       side_context = bank_context((bank + 1 + below(BANKS - 1)) % BANKS);
       verdict_hold_case(held, other, held_context, other_context, side_context);
     end
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int count = 1; count <= EAST_WAIT; count++)
+        for (int place = 0; place < count; place++)
+          for (int mix = 0; mix < (1 << count); mix++)
+            if (((mix >> place) & 1) == 0)
+              verdict_order_case(bank, count, place, mix, (bank + count + place + mix) % LINKS);
   endtask
 
   task automatic test_backpressure();
