@@ -163,9 +163,13 @@ proc slack_summary {} {
 # that port at 1, OpenSTA would disable the gate's only rising CLK to GCLK
 # arc and leave the registers behind it untimed (run icg-arc-1), so the shift
 # and capture constraints hold those gates' SE pins at 0. A gate arc still
-# disabled by a constant stops the pass. The shift pass mends SI pins only,
-# with delay cells, and only where hold is short of zero, so that no cell
-# goes where sign-off passes.
+# disabled by a constant stops the pass. The shift pass mends with delay
+# cells, and only where hold is short of zero, so that no cell goes where
+# sign-off passes. Those pins are SI pins, and D pins that shift times as
+# well: in the first build of the mended crossbar the ring reset's core-side
+# synchronizer took its D from ring_rst_n 1.9 ps short at FF. A delay cell
+# on a D pin also slows that pin's functional path, which the SS timing of
+# the leakage pass and sign-off show.
 if {$eco_pass in {shift capture}} {
   set gates 0
   foreach inst [$block getInsts] {
@@ -450,7 +454,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || ($eco_pass eq "shift" && [get_property $pin lib_pin_name] ne "SI")} {
+    if {[get_property $pin is_port]} {
       continue
     }
     lappend short $pin
