@@ -42,7 +42,10 @@ module fre_vrd_xbar
     // same[i][j], entries i and j hold the same context.
     logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] older;
     logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] same;
-    logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] ahead;
+    // For i and j apart: behind[i][j], entry j was written before entry i,
+    // and alike[i][j], entries i and j hold the same context.
+    logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] behind;
+    logic [EAST_DEPTH-1:0][EAST_DEPTH-1:0] alike;
     logic [EAST_DEPTH-1:0]             match;
     logic [EAST_DEPTH-1:0]             write_select;
     logic [EAST_DEPTH-1:0]             ready;
@@ -60,11 +63,19 @@ module fre_vrd_xbar
       assign match[i] = vlane_verdict[b].word[ROW_LSB +: ROW_W] == entry_row[i];
     end
 
-    // ahead[i][j]: entry i was written before entry j, for i and j apart
-    always_comb begin
-      for (int i = 0; i < EAST_DEPTH; i++) begin
-        for (int j = 0; j < EAST_DEPTH; j++) begin
-          ahead[i][j] = (i < j) ? older[i][j] : (i > j) ? !older[j][i] : 1'b0;
+    // The relations are spelled out for each pair of entries, with constant
+    // indices throughout.
+    for (genvar i = 0; i < EAST_DEPTH; i++) begin : g_row
+      for (genvar j = 0; j < EAST_DEPTH; j++) begin : g_col
+        if (i < j) begin : g_before
+          assign behind[i][j] = !older[i][j];
+          assign alike[i][j] = same[i][j];
+        end else if (i > j) begin : g_after
+          assign behind[i][j] = older[j][i];
+          assign alike[i][j] = same[j][i];
+        end else begin : g_self
+          assign behind[i][j] = 1'b0;
+          assign alike[i][j] = 1'b0;
         end
       end
     end
@@ -81,28 +92,11 @@ module fre_vrd_xbar
     end
 
     // An entry is ready when its link holds a credit and no older entry of
-    // its context waits, whatever that entry's link.
-    always_comb begin
-      for (int i = 0; i < EAST_DEPTH; i++) begin
-        ready[i] = valid[i] & link_ready[entry_port[i]];
-        for (int j = 0; j < EAST_DEPTH; j++) begin
-          if (j != i && valid[j] && ahead[j][i] && (i < j ? same[i][j] : same[j][i])) begin
-            ready[i] = 1'b0;
-          end
-        end
-      end
-    end
-
-    // the oldest ready entry
-    always_comb begin
-      for (int i = 0; i < EAST_DEPTH; i++) begin
-        offer[i] = ready[i];
-        for (int j = 0; j < EAST_DEPTH; j++) begin
-          if (ready[j] && ahead[j][i]) begin
-            offer[i] = 1'b0;
-          end
-        end
-      end
+    // its context waits, whatever that entry's link. The offer is the oldest
+    // ready entry.
+    for (genvar i = 0; i < EAST_DEPTH; i++) begin : g_select
+      assign ready[i] = valid[i] & link_ready[entry_port[i]] & ~|(valid & behind[i] & alike[i]);
+      assign offer[i] = ready[i] & ~|(ready & behind[i]);
     end
 
     always_ff @(posedge clk) begin
@@ -116,9 +110,9 @@ module fre_vrd_xbar
     // A new entry is younger than every entry in the buffer, and its context
     // is compared with theirs once, as it is written. The order and context
     // of free entries do not matter.
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < EAST_DEPTH; i++) begin
-        for (int j = i + 1; j < EAST_DEPTH; j++) begin
+    for (genvar i = 0; i < EAST_DEPTH; i++) begin : g_pair_row
+      for (genvar j = i + 1; j < EAST_DEPTH; j++) begin : g_pair
+        always_ff @(posedge clk) begin
           if (vlane_valid[b] && write_select[j]) begin
             older[i][j] <= 1'b1;
             same[i][j] <= match[i];
