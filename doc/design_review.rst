@@ -81,17 +81,20 @@ Findings
      - ``scan_en`` changes only 5.5 to 7 ns after the last edge with two
        pulses skipped (S3), a ``set_max_delay`` holds it to the mux selects,
        and ``test_mode`` changes only with every clock stopped.
-     - Capture-mode timing in sign-off; the scan shift simulation on the
-       placed netlist (``make scan-sim``, run ``scan-sim-1``) and on the
-       routed one (``make scan-sim-final``, run ``signoff-1``), which switches
-       ``scan_en`` at both ends of the window and requires a switch at 2.5 ns
-       to fail.
+     - Capture-mode timing in sign-off, of the bound at the select
+       inverters' inputs; ``make check-clocks``, which holds the latest
+       ``scan_en`` arrival at each mux's selects to the bound and fails on a
+       bound of 1.7 ns (``make check-clocks-fault``); the scan shift
+       simulation on the placed netlist (``make scan-sim``, run
+       ``scan-sim-1``) and on the routed one (``make scan-sim-final``, run
+       ``signoff-1``), which switches ``scan_en`` at both ends of the window
+       and requires a switch at 2.5 ns to fail.
    * - R8
      - ``scan_en`` was held constant in every mode, so its budget was timed
        nowhere.
      - serious
      - The capture constraints leave ``scan_en`` free and time it against
-       ``scan_clk`` with the mux selects held at 0.
+       ``scan_clk`` with the shift mux selects held at their pins.
      - ``signoff run`` timing in capture mode; ``--early`` in CI.
    * - R9
      - The ring flops on their own tree missed their shift group by about

@@ -56,6 +56,15 @@ scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.acknowledge"]
 reason = "request and acknowledge levels of the ring access handshake, each through a two-flop synchronizer"
 
+# In shift and capture the tester drives the reset pins as timed inputs and
+# the synchronized resets are held inactive, so no reset crosses a domain;
+# the synchronizer stages are scan flops, which shift along their chains.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset pins are inputs timed against the group clocks by the mode constraints, and the synchronized resets are held inactive; each synchronizer's first stage also feeds the next flop of its scan chain, which shifts in step with it"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]

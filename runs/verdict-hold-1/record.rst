@@ -1,9 +1,9 @@
 verdict-hold-1: the verdict crossbar mend on the bench
 =======================================================
 
-Commit 73b83c8 against the crossbar of a2682e2 (release 1.1's RTL, last
-changed at 49523be). Verilator 5.046, ``scripts/bench_depth.sh DEPTH
-[PLUSARGS]``, which builds the bench with the top's ``QUEUE_DEPTH`` default
+The crossbar of commit 73b83c8 against that of a2682e2 (release 1.1's RTL,
+last changed at 49523be), with the bench of 74556f4. Verilator 5.046,
+``scripts/bench_depth.sh DEPTH [PLUSARGS]``, which builds the bench with the top's ``QUEUE_DEPTH`` default
 changed in a copy of ``rtl/fre.sv`` (the bench may not override parameters),
 with ``+period_ns=1.0`` as sign-off adds it.
 
@@ -12,9 +12,28 @@ The new test ``verdict_hold`` (run alone with ``+test=verdict_hold
 whose core returns no verdict credit, four commands to four other banks and
 then one to the bank under test, whose verdict waits for a credit; then
 another link sends a command for another context of that bank and one for
-another bank. Both verdicts must come in the uncontended 9 cycles. The
-first case is the defect report's (link 3 waits with context 1980 in bank 4,
-link 0 sends contexts 1308 and 1477), then six random ones.
+another bank. Both verdicts must come in the uncontended 9 cycles. The other
+link then sends a command for the waiting context, whose verdict must wait
+behind the held one. The first case is the defect report's (link 3 waits
+with context 1980 in bank 4, link 0 sends contexts 1308 and 1477), then one
+in each bank with random links and contexts. Then ``verdict_order_case``
+parks one to five verdicts in a bank, from a link that keeps its verdict
+credits withheld and one that returns them, with the context under test at
+every place in that order and every mix of the two links, in every bank
+(1,032 cases); the other link's commands must come in 9 cycles, and its
+command for the waiting context must wait behind the held verdict. The
+backpressure run now takes 153,328 core cycles (0.89 s).
+
+Sign-off's mutants check (``signoff run --only
+lock,design,bench,coverage,mutants``) left alive, with the bench of
+73b83c8, a mutant that holds the same-context blocking of bank 5 at 0
+(survivor 20), and with that of dc32ccc, which added the waiting context
+from the other link, one that holds it at 0 for one pair of entries (entry
+5 behind entry 0 in bank 5). Built by hand, the first fails on the bench
+of dc32ccc (``context 693 answered on link 1 ahead of its verdict waiting
+on link 0``) and the second on that of 74556f4 (``context 1757 answered on
+link 1 ahead of its verdict waiting on link 2 (5 waiting in bank 5, place
+0, mix 0)``).
 
 ==================== ============ ======================================================
 Crossbar             Depth        ``+test=verdict_hold +seed=4``
