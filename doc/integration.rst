@@ -5,10 +5,9 @@ These notes are for the DPU top owner who places four ``fre`` blocks, one per
 core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
-Unless a figure says otherwise, it comes from the database of release 1.1,
-built by one ``make signoff`` from an empty build folder in run
-``signoff-6`` and signed off, after the slew stage, in run ``signoff-7``
-(run records ``signoff-6``, ``signoff-7`` and ``release-1.1``). The tables of clock arrivals and
+Unless a figure says otherwise, it comes from the database of run
+``signoff-8``, built from an empty build folder with the mended verdict
+crossbar (run record ``signoff-8``). The tables of clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -88,17 +87,17 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-7`` the
-worst difference over the 108 arcs was 0.02 ps (the table rounds to 0.1 ps),
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-8`` the
+worst difference over the 108 arcs was 0.01 ps (the table rounds to 0.1 ps),
 for example:
 
 ====== ================ ======================= ========== ==========
 Corner Port             Arc                     Block (ps) Model (ps)
 ====== ================ ======================= ========== ==========
-ss     ``cmd0_valid``   setup                   -165.9     -165.9
-ss     ``cmd0_valid``   hold                    227.5      227.5
-ss     ``vrd0_valid``   clock to output, rise   567.4      567.4
-ff     ``vrd0_valid``   clock to output, rise   324.2      324.3
+ss     ``cmd0_valid``   setup                   -217.0     -217.0
+ss     ``cmd0_valid``   hold                    275.7      275.7
+ss     ``vrd0_valid``   clock to output, rise   634.5      634.5
+ff     ``vrd0_valid``   clock to output, rise   358.0      358.0
 ====== ================ ======================= ========== ==========
 
 Clock insertion
@@ -106,30 +105,35 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` in ``signoff-7``. The SRAM clock pins are left
-out, because the tree clocks them 40 to 80 ps ahead of their flops by design.
+from ``make views`` in ``signoff-8``. The table counts the flops. The tree
+clocks each SRAM's clock pin about 60 ps ahead of its bank's pipeline flops
+at SS by design, which gives the SRAM inputs hold and the read data time.
+Measured by ``make check-clocks`` in ``signoff-8``, the SRAM clock pins see
+``core_clk`` at 372 to 407 ps and the flops at 421 to 470 ps, so its spread
+over every sink is 98.4 ps at SS, over the 80 ps that the requirements
+allow.
 
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 Clock    Mode    Group SS min SS mean SS max TT min TT mean TT max FF min FF mean FF max
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
-core_clk func    0        360     382    396    271     286    297    219     231    242
-core_clk func    1        370     405    428    280     303    320    229     245    258
-core_clk func    2        372     393    410    279     294    311    226     238    256
-core_clk func    3        364     389    406    272     291    303    219     235    246
-ring_clk func    ring     199     207    249    155     162    194    128     135    161
-scan_clk shift   0        311     333    347    234     249    260    188     201    212
-scan_clk shift   1       1353    1388   1411    920     942    959    682     698    711
-scan_clk shift   2       2323    2343   2361   1550    1565   1583   1129    1141   1159
-scan_clk shift   3       3296    3320   3337   2184    2203   2215   1580    1595   1606
-scan_clk shift   ring    1381    1389   1431    920     927    959    669     675    702
-scan_clk capture 0        311     333    347    234     249    260    188     201    212
-scan_clk capture 1        369     404    427    276     299    315    222     238    252
-scan_clk capture 2        355     375    393    264     279    296    212     224    242
-scan_clk capture 3        346     371    388    257     276    288    206     221    232
-scan_clk capture ring     396     405    446    277     284    316    210     216    242
+core_clk func    0        414     438    453    311     328    341    252     265    277
+core_clk func    1        416     434    462    311     324    347    249     261    282
+core_clk func    2        417     435    463    311     324    353    250     262    290
+core_clk func    3        417     438    463    313     328    345    253     266    278
+ring_clk func    ring     196     205    244    153     160    191    126     134    159
+scan_clk shift   0        365     389    404    274     291    304    222     235    247
+scan_clk shift   1       1382    1401   1428    937     950    973    691     703    724
+scan_clk shift   2       2348    2366   2394   1565    1578   1607   1138    1149   1178
+scan_clk shift   3       3357    3378   3403   2228    2243   2260   1613    1626   1638
+scan_clk shift   ring    1389    1398   1437    925     933    963    672     679    705
+scan_clk capture 0        365     389    404    274     291    304    222     235    247
+scan_clk capture 1        384     402    430    285     298    321    226     238    258
+scan_clk capture 2        355     373    402    264     277    305    210     222    250
+scan_clk capture 3        378     398    423    282     297    314    226     239    251
+scan_clk capture ring     391     399    438    272     280    311    207     214    239
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 
-The spread of ``core_clk`` over all four groups is 68 ps at SS.
+The spread of ``core_clk`` over the flops of all four groups is 49 ps at SS.
 ``scripts/check_clocks.tcl`` measures the same trees with the ``BUFx4``
 driver of the mode constraints on the clock port, which adds about 10 ps to
 every SS arrival.
@@ -146,9 +150,9 @@ from one group to the next, from the same run, are:
 ====== ====================== ====================== ======================
 Corner Group 0 to 1 (ps)      Group 1 to 2 (ps)      Group 2 to 3 (ps)
 ====== ====================== ====================== ======================
-SS     1056                   955                    977
-TT     693                    623                    637
-FF     497                    444                    453
+SS     1012                   965                    1012
+TT     659                    628                    664
+FF     468                    446                    477
 ====== ====================== ====================== ======================
 
 The delay line is made of kit cells, so its taps are 1.0 ns apart at SS
@@ -160,7 +164,7 @@ the check of the views holds the SS offsets to 1000 +- 100 ps.
 Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
 group, and the chain file lists every flop in order. The check of the views
 requires sixteen chains whose ports exist in the netlist, whose lengths add up
-to the 9,609 scan flops of ``signoff-7``, and whose every flop sits in the clock
+to the 9,633 scan flops of ``signoff-8``, and whose every flop sits in the clock
 tree of its chain's group. The chains pass through ``SDFH`` flops, which have
 only an inverted output, so a bit is inverted once for every flop that it
 passes. The tester computes the polarity of each position from the chain
@@ -197,27 +201,28 @@ of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
 The top connects to the block's VDD and VSS pins on M9 under those pads. The
 analysis takes the array at its worst alignment to the block, found by the
 power grid stage, so the figures hold for any offset of a 50 um checkerboard.
-For ``signoff-7`` that worst case put the array at 40, 40 um from the block's
+For ``signoff-8`` that worst case put the array at 40, 40 um from the block's
 origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 ``ir/`` of the views). A sparser array, or one that puts a single rail's
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-7`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-8`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS
 =================================== ========== ==========
-sign-off's workload, 98.4 mW        2.12%      2.29%
-1.25 times the functional peak      2.02%      2.18%
-shift, every flop toggling          0.67%      0.61%
+sign-off's workload, 98.85 mW       2.11%      2.07%
+1.25 times the functional peak      2.01%      1.99%
+shift, every flop toggling          0.68%      0.56%
 =================================== ========== ==========
 
 The first row is sign-off's ``ir``, the others the project's own check
 (``make ir-final``), which takes the powers from the measured activity of
 the workload run and of the full-toggle shift pattern, each case against
-the solver's zero-load solve in the same session. At sign-off's 100 mW the
-own check reads 1.95% and 2.14%, 0.17 and 0.15 points under sign-off's figure; the
+the solver's zero-load solve in the same session. At 100 mW the own check
+reads 1.88% and 1.95%, 0.23 and 0.12 points under sign-off's figures at
+98.85 mW; the
 top should budget with the larger of the two.
 The maps of both modes and both rails go into ``ir/`` of the views.
 
@@ -279,7 +284,16 @@ dropped.
 Open points
 -----------
 
-The read-back of ``fre_capture.sdc`` warns three times that the
-``set_max_delay`` from ``scan_en`` names ``u_select_inv/A`` of each shift
-mux, which is no timing endpoint, so that bound is not applied as written.
-The report of ``make views`` lists these warnings without failing.
+The capture constraints bound ``scan_en`` at ``u_select_inv/A`` of each
+shift mux. Reading them, the timer warns that these pins are no valid
+endpoints (STA-1551), and still times the bound there as internal path
+endpoints: sign-off reports them with 4,028 to 4,033 ps of slack in capture at SS (``signoff-8``). The selects themselves, the AO22's A2 and B2,
+sit behind the constants that keep the muxes on ``scan_clk``, so ``make
+check-clocks`` measures the latest ``scan_en`` arrival at each B2 and at
+each inverter input with the tap inputs held low instead (2,583 to 2,691 ps against the 6,600 ps of the bound in ``signoff-8``).
+The shift and capture constraints hold the clock gates' SE pins at 0 on
+the pins (all 121 in shift, the eight BIST bank gates in capture), and
+the timer warns that each such pin's value differs from the one propagated
+from the port (STA-1521); that is their purpose, so that the flops behind
+the gates are timed. The report of ``make views`` lists the warnings
+without failing.

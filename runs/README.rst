@@ -6,44 +6,47 @@ One row a run that decided something. Timing is setup at SS with 5% OCV and
 parasitics are estimated from placement. Area is standard cells without taps
 and macros. Overflow is the global route's.
 
-============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
-Run          Commit  Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC   Area (um2) Cells
-============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
-place-1      b5ce90b placement    +41.7    0        +13.8      0        n/a   7,695      50,579
-drop-1       b5ce90b power grid   n/a      n/a      n/a        n/a      n/a   n/a        n/a
-ci-1         36573b9 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-route-1      b5ce90b routing      -15.2    -28.3    -0.0       0        0     n/a        n/a
-scan-sim-1   b5ce90b placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-signoff-0    b5ce90b sign-off     -14.2    -26.2    -2981      0        254   n/a        n/a
-route-2      49523be routing      -16.4    -17.6    +14.3      0        0     8,474      57,792
-signoff-1    49523be sign-off     -16.4    -17.6    -30.4      0        0     8,474      57,792
-ir-final-1   8d8078c own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
-mutants-2    076e771 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-pass-3       8866a78 placement    +33.9    0        +13.8      0        n/a   7,791      50,663
-pass-3       8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
-route-3      f106a78 routing      +6.9     0        +8.7       0        0     8,798      63,540
-signoff-2    f106a78 sign-off     met      0        -26.0      0        0     8,798      63,540
-restitch-1   c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
-route-4      0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
-signoff-3    0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
-signoff-4    0159289 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
-ir-floor-1   0c93c80 own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
-signoff-5    9f7e787 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
-release-1.0  9f7e787 release      +7.6     0        +0.1       0        0     8,808      63,704
-base-1       9f7e787 routing      +6.9     0        +8.7       0        0     n/a        n/a
-icg-arc-1    e7fc4cc ICG case     n/a      n/a      n/a        n/a      n/a   n/a        n/a
-hold-corr-1  93b1a5b routing      n/a      n/a      n/a        n/a      n/a   n/a        n/a
-shift-hold-1 93b1a5b routing      n/a      n/a      +3.6       n/a      n/a   n/a        n/a
-route-5      52b7090 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
-route-5      93b1a5b global route +15.5    0        +10.2      0        n/a   n/a        n/a
-leak-1       6c832df ECO          +7.9     0        +31.7      n/a      n/a   n/a        n/a
-eco-route-1  9f7e787 ECO route    n/a      n/a      n/a        n/a      n/a   n/a        n/a
-power-1      a51a110 power        n/a      n/a      n/a        n/a      n/a   8,808      63,704
-hold-corr-2  9c14e10 routing      n/a      n/a      n/a        n/a      n/a   n/a        n/a
-signoff-6    9c14e10 sign-off     +10.6    0        +5.6       0        0     8,335      55,572
-signoff-7    c9a814d sign-off     +10.6    0        +5.6       0        0     8,335      55,572
-release-1.1  c9a814d release      n/a      n/a      n/a        n/a      n/a   n/a        n/a
-============ ======= ============ ======== ======== ========== ======== ===== ========== ===========
+============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
+Run            Commit  Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC   Area (um2) Cells
+============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
+place-1        b5ce90b placement    +41.7    0        +13.8      0        n/a   7,695      50,579
+drop-1         b5ce90b power grid   n/a      n/a      n/a        n/a      n/a   n/a        n/a
+ci-1           36573b9 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+route-1        b5ce90b routing      -15.2    -28.3    -0.0       0        0     n/a        n/a
+scan-sim-1     b5ce90b placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-0      b5ce90b sign-off     -14.2    -26.2    -2981      0        254   n/a        n/a
+route-2        49523be routing      -16.4    -17.6    +14.3      0        0     8,474      57,792
+signoff-1      49523be sign-off     -16.4    -17.6    -30.4      0        0     8,474      57,792
+ir-final-1     8d8078c own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+mutants-2      076e771 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+pass-3         8866a78 placement    +33.9    0        +13.8      0        n/a   7,791      50,663
+pass-3         8866a78 clock trees  +0.9     0        +9.5       n/a      n/a   8,434      57,303
+route-3        f106a78 routing      +6.9     0        +8.7       0        0     8,798      63,540
+signoff-2      f106a78 sign-off     met      0        -26.0      0        0     8,798      63,540
+restitch-1     c7179f9 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
+route-4        0159289 routing      +6.9     0        +8.7       0        0     8,798      63,540
+signoff-3      0159289 sign-off     +8.0     0        -26.0      0        0     8,798      63,540
+signoff-4      0159289 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
+ir-floor-1     0c93c80 own drop     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-5      9f7e787 sign-off     +7.6     0        +0.1       0        0     8,808      63,704
+release-1.0    9f7e787 release      +7.6     0        +0.1       0        0     8,808      63,704
+base-1         9f7e787 routing      +6.9     0        +8.7       0        0     n/a        n/a
+icg-arc-1      e7fc4cc ICG case     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+hold-corr-1    93b1a5b routing      n/a      n/a      n/a        n/a      n/a   n/a        n/a
+shift-hold-1   93b1a5b routing      n/a      n/a      +3.6       n/a      n/a   n/a        n/a
+route-5        52b7090 clock trees  +9.8     0        +9.1       n/a      n/a   n/a        n/a
+route-5        93b1a5b global route +15.5    0        +10.2      0        n/a   n/a        n/a
+leak-1         6c832df ECO          +7.9     0        +31.7      n/a      n/a   n/a        n/a
+eco-route-1    9f7e787 ECO route    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+power-1        a51a110 power        n/a      n/a      n/a        n/a      n/a   8,808      63,704
+hold-corr-2    9c14e10 routing      n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-6      9c14e10 sign-off     +10.6    0        +5.6       0        0     8,335      55,572
+signoff-7      c9a814d sign-off     +10.6    0        +5.6       0        0     8,335      55,572
+release-1.1    c9a814d release      n/a      n/a      n/a        n/a      n/a   n/a        n/a
+verdict-hold-1 73b83c8 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+xbar-equiv-1   745ee4d equivalence  n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-8      84f70c6 sign-off     +10.1    0        +6.5       0        0     8,566      57,493
+============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
 worst figures over every mode and corner from ``signoff run``; the hold of
@@ -108,3 +111,14 @@ on that build, stopped before its end once signoff-7's record failure was
 seen. signoff-6's figures are those of the record run on its final
 database, signoff-7's those of its own report; the slew stage changed one
 cell's flavour between them.
+
+The last rows belong to the verdict crossbar mend. verdict-hold-1 runs the
+bench on the mended crossbar at queue depths 4, 6 and 8, and the new test on
+the former one, where it fails. signoff-8 is the layout of the mend from an
+empty build folder on 14 threads: the stages through the clock trees at
+73b83c8, the route at 88c3a62 and the ECO, slew stage and finish at
+84f70c6 (the record lists the starts that stopped and why), then ``signoff
+run --record`` and the own checks at 745ee4d, whose crossbar text
+xbar-equiv-1 proves equivalent to the one that was synthesized. Its hold
+column is the worst hold of every mode and corner (func, mbist, shift and
+capture at FF).
