@@ -69,7 +69,34 @@ Sign-off
 - ``record``: the release 1.1 row of ``signoff/pending`` had nothing left to
   fail under it; 5304c3e removes it.
 
-Every other check passed. The figures (sign-off's own):
+Every other check passed. Then ``signoff run signoff/fre.toml -j 12`` on
+the same build with 5304c3e's configuration, pending list and record gave::
+
+   PASS  exceptions   3 of 3 items passed, 3189 s
+   PASS  constrained  33 of 33 items passed, 3190 s
+   PASS  clocks       38 of 38 items passed, 3190 s
+   PASS  sdc          40 of 40 items passed, 3191 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        8 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 10 s
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF OPEN fre (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels
+
+Own checks on the build (745ee4d): ``make views`` PASS (models within 0.01
+ps of the block at 18 sample ports a corner; the read-back notes STA-1551
+on the capture bound), ``views-ir`` PASS, ``ir-final`` PASS (2.01/1.99% at
+1.25 times the functional peak, 0.68/0.56% in shift), ``scan-sim-final``
+PASS (window edges pass, the early switch fails as it must), ``reset-sim``
+and ``reset-sim-final`` PASS, ``check-cells`` PASS (SLVT 3.23% of the
+cells, hold buffers 1.75% of the area, 2,565, utilization 53.2%),
+``hold-classes`` done, ``check-clocks`` FAIL on the core-clock skew over
+every sink alone (98.4 ps; flops 49.4 ps; shift groups 39.4, 46.0, 46.4,
+45.9 ps; offsets 1012.8, 964.8, 1012.0 ps; scan_en at the selects 2,583 to
+2,691 ps against 6,600), and ``check-clocks-fault`` fails on both bad inputs
+as it must. A CI dry run (``.ci/run`` on a clean clone of 745ee4d with an
+empty HOME): ``ci: 7 passed, 0 failed``.
+
+The figures (sign-off's own):
 
 =========================================== ===========================================
 Figure                                      signoff-8

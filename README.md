@@ -10,25 +10,25 @@ every flop is on one of sixteen scan chains in four staggered shift-clock
 groups. The block is one flat level, `fre`, in ASAP7 at 1.0 GHz at the SS
 corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
-![Routed fre without its supply nets](runs/signoff-6/final_signal.png)
+![Routed fre without its supply nets](runs/signoff-8/final_signal.png)
 
-The picture is the routed block of release 1.1 (`signoff-6`, the same
-layout in `signoff-7`) after its ECO, at the fixed outline (231.768 x
-165.510 um) with the supply nets hidden: the row of eight SRAMs across the
-middle with the M4 and M5 wiring of the channels between the macro pairs,
-the cell bands north and south of the row, the command pins on the west
-edge, the verdict pins on the east, the ring on the north and the scan
-ports on the south. The clock nets alone are in
-`runs/signoff-6/final_clock.png`; release 1.0's pictures are in
-`runs/signoff-5/`.
+The picture is the routed block of run `signoff-8` after its ECO, at the
+fixed outline (231.768 x 165.510 um) with the supply nets hidden: the row of
+eight SRAMs across the middle with the M4 and M5 wiring of the channels
+between the macro pairs, the cell bands north and south of the row, the
+command pins on the west edge, the verdict pins on the east, the ring on the
+north and the scan ports on the south. The clock nets alone are in
+`runs/signoff-8/final_clock.png`; release 1.0's pictures are in
+`runs/signoff-5/` and release 1.1's in `runs/signoff-6/`.
 
-Release 1.1 is built but not yet signed off. The sign-off of its build
-(`signoff-7`) passed 29 checks, every one that judges the design, and
-failed only `record`: one figure of `runs/signoff.csv`, the count of
-excepted endpoints (5,119 against release 1.0's 5,151), was not renewed
-when the file was re-recorded for release 1.1. The row stands in
-`signoff/pending`. Release 1.0 (commit 9f7e787, `signoff-5` and
-`release-1.0`, SIGNOFF PASS) stays the signed-off release.
+The current layout is `signoff-8`: the verdict crossbar mend (below) laid
+out from an empty build folder on 14 threads, with release 1.1's flow. Its
+sign-off: SIGNOFF OPEN, 29 checks passed, open: `goals` (run `signoff-8`,
+at commit 5304c3e's configuration on the build). The block meets every timing, electrical, layout and
+function check in every mode and corner; it misses release 1.1's cell-area
+goal (8,566.0 um2 against 8,500) and the core-clock skew over every sink
+(98.4 ps at SS against 80; the flops alone 49.4 ps), both listed in `signoff/pending`. Release 1.0 (commit
+9f7e787, `signoff-5`, SIGNOFF PASS) stays the signed-off release.
 
 ## Release 1.0
 
@@ -53,20 +53,12 @@ unchanged. Its goals are in `signoff/fre.toml` (cell area at most 8,500
 um2, power at most 99.2 mW) and in `make check-cells` (hold buffers and
 delay cells at most 4.0% of the cell area).
 
-Release 1.1 is not released yet. Its build is `signoff-6` and
-`signoff-7`: one `make signoff THREADS=8` from an empty build folder at commit 9c14e10
-rebuilt every stage to GDS (`signoff-6`); its sign-off failed `electrical`
-on one net over the slew limit at SS, which the threshold swap had left,
-and was stopped. Commit c9a814d adds a scripted slew stage on the routed
-database (`make eco-slew`, one cell moved to a faster flavour, no wire
-changed) and `runs/signoff.csv` with the moved figures; `make signoff
-THREADS=8` at that commit on the same build folder ran that stage, the
-finish and the whole sign-off: SIGNOFF FAIL, 29 passed, failed: record (excepted_endpoints 5,119 against the recorded 5,151; the row is now in `signoff/pending`), not applicable: frozen, antenna, rebuilt, levels (`signoff-7`). `signoff run
-signoff/fre.toml --release` on that build: not run to its end: it had passed 25 checks when it was stopped, since its record check would fail in the same way (`release-1.1`).
-Between the two commits only the slew stage, the finish stage's input
-name, the Makefile rule for them, `runs/signoff.csv` and records changed;
-no stage before the ECO route's output was rebuilt. A build from an empty
-folder at c9a814d itself has not run.
+Release 1.1 was built (`signoff-6`, from an empty build folder at
+9c14e10, and `signoff-7`, its sign-off at c9a814d on that build) and not
+signed off: `signoff-7` failed `record` alone, on one figure that the
+re-recording of `runs/signoff.csv` had left out. Its flow carries on,
+unchanged but for the items below, in the build of the verdict crossbar
+mend (`signoff-8`).
 
 | Change | Result | Run |
 |---|---|---|
@@ -101,48 +93,82 @@ point `build/` at an empty folder and run `make signoff THREADS=8` (about
 four and a half hours on this machine); `runs/signoff-5` lists what that
 build gives.
 
+## Verdict crossbar mend
+
+A verdict that waited for its link's credit held back every later verdict
+of its bank, on every link, because each bank's east buffer let only its
+oldest entry leave. Now an entry leaves once its link holds a credit and
+no older entry of its context waits in that buffer; of those the oldest
+goes, one a bank a cycle (`rtl/fre_vrd_xbar.sv`). A link whose core
+withholds its verdict credits holds back only its own verdicts and the
+later verdicts of their contexts; the interface document (Latency and
+throughput) says what it can still fill. The same change made the shift
+and capture constraints time every flop behind a clock gate, bound
+`scan_en` to the shift mux selects in the project's clock check, and
+measure the core-clock skew over every sink, the SRAM clock pins included.
+
+| Item | Result | Run |
+|---|---|---|
+| Bench test `verdict_hold` (the backpressure run starts with it; the bench may hold twelve runs) | fails on the former crossbar at queue depths 4, 6 and 8 (no verdict for context 1308 on link 0 while link 3 withheld its credits with context 1980 waiting), passes on the mended one; every bench run passes at depths 6 and 8, and at depth 4 all but the workload run, whose 3,000 throughput check fails at 2,915 before and after the mend, as the specification's depth-4 figure (2.92) says | `verdict-hold-1` |
+| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-8` |
+| Crossbar area at synthesis | 1,044.0 to 1,250.7 um2 (six row comparators a bank, the entries' age and same-context relations) | `verdict-hold-1` |
+| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-8` |
+| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,028 to 4,033 ps in capture at SS; `make check-clocks`: latest arrival 2,583 to 2,691 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-8` |
+| Core-clock skew over every sink | 98.4 ps at SS over the flops and the eight SRAM clock pins (SRAMs 372.0 to 407.3 ps, flops 421.0 to 470.4 ps): missed, listed in `signoff/pending`; the flops alone 49.4 ps | `signoff-8` |
+| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins | `signoff-8` |
+
+The layout's netlist was synthesized from the crossbar text of 84f70c6;
+the committed text (745ee4d) spells the same logic with constant indices
+for Icarus Verilog, and `xbar-equiv-1` proves the two equivalent (sign-off's
+`equiv` also holds the committed RTL against the layout's netlist). A build
+from an empty folder at the committed text has not run; `runs/signoff.csv`
+holds `signoff-8`'s figures.
+
 ## RTL freeze
 
-The RTL is frozen at commit 49523be, the last change to `rtl/`, which
-registers the bank pipeline's east credit flag and trims the ring test delay
-to one cell. From here on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+The RTL was frozen at commit 49523be, which registers the bank pipeline's
+east credit flag and trims the ring test delay to one cell. Since then it
+changed once, at 73b83c8, in the verdict crossbar, for a defect with a
+failing test. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 ## Targets and results
 
-Figures of the routed block come from `signoff-7`, the release 1.1
-sign-off (make signoff at commit c9a814d on the build folder that
-`signoff-6` built from empty at 9c14e10; RTL 49523be), unless the row names
-another run. Release 1.0's figures are in `runs/signoff-5/record.rst`, and
-`runs/signoff-7/record.rst` sets the two side by side.
+Figures of the routed block come from `signoff-8` (the layout of the
+verdict crossbar mend from an empty build folder; sign-off and own checks
+at 745ee4d), unless the row names another run. Release 1.0's figures are in
+`runs/signoff-5/record.rst` and release 1.1's in
+`runs/signoff-7/record.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-7` (bench `+test=workload +seed=1`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-7` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-7` |
-| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +10.6 ps (func, SS) | `signoff-7` |
-| Hold, every mode, SS, TT and FF | met | met; worst +5.6 ps (shift, FF), +8.2 ps (func, FF), +19.9 ps (capture, SS) | `signoff-7` |
-| Clock-pin slew at TT | 60 ps | met | `signoff-7` |
-| Data slew at SS | 320 ps (Liberty) | met (after the slew stage; `signoff-6` had one net at 327 ps) | `signoff-7` |
-| Core-clock skew at SS | 80 ps | 67.2 ps (366.3 to 433.5 ps) | `signoff-7` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 35.5, 57.6, 37.5, 41.9 ps | `signoff-7` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 1056.4, 955.0, 977.0 ps; ring flops +1.2 ps from group 1 | `signoff-7` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 2.96% (11.05% in release 1.0) | `signoff-7` (`make check-cells`) |
-| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.12% (3,023 hold buffers, no delay cells; 7.39% in release 1.0) | `signoff-7` (`make check-cells`) |
-| Cell area | release 1.1 goal at most 8,500 um2 | 8,335.5 um2 (8,808.0 in release 1.0) | `signoff-7` |
-| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.41 mW (99.3 in release 1.0) | `signoff-7` |
-| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 52.6%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-7` (`make check-cells`) |
-| Static IR drop, sign-off workload | 3% per rail | 2.12% VDD, 2.29% VSS at 98.4 mW | `signoff-7` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 2.02% VDD, 2.18% VSS (own check, measured activity) | `signoff-7` (`make ir-final`) |
-| Static IR drop, shift | 3% per rail | 0.67% VDD, 0.61% VSS (own check, all chains toggling) | `signoff-7` (`make ir-final`) |
-| DRC, LVS, routing | clean | 0 judged markers (the deck on 82 of 408 windows; 70,786 markers in 16 rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-7` |
-| BIST on the final netlist | passes, fault-injected runs included | `PASS  gatesim      24 of 24 items passed`: the same twelve runs on the final and the synthesized netlist as in release 1.0, the BIST runs with injected SRAM faults among them | `signoff-7` |
-| Scan chains | 16, within 1% | 600 to 601 flops; shift and capture through all 16 on the routed netlist | `signoff-7` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-7` (`make reset-sim`, `make reset-sim-final`) |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-7` |
-| Coverage | 90% lines and branches | passes, 1 of 250 points excluded with its reason | `signoff-7` |
-| Cells | about 51,000 placed | 51,184 synthesized; 50,663 placed before the clock tree; 55,572 routed after the ECO (1,864 tree cells, 3,023 hold buffers, no delay cells; 63,704 with 11,110 hold buffers and 54 delay cells in release 1.0) | `signoff-6` (placed), `signoff-7` (synthesized, routed) |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-8` (bench `+test=workload +seed=1`) |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-8` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-8` |
+| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-8` (bench `+test=backpressure +seed=4`) |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +10.1 ps (func, SS) | `signoff-8` |
+| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +6.5 ps at FF in every mode, +18.3 ps at SS | `signoff-8` |
+| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,028 to 4,033 ps in capture at SS; `make check-clocks`: latest arrival 2,583 to 2,691 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-8` |
+| Clock-pin slew at TT | 60 ps | 53.2 ps | `signoff-8` |
+| Data slew at SS | 320 ps (Liberty) | met; worst 297.7 ps | `signoff-8` |
+| Core-clock skew at SS, every sink | 80 ps | 98.4 ps at SS over the flops and the eight SRAM clock pins (SRAMs 372.0 to 407.3 ps, flops 421.0 to 470.4 ps): missed, listed in `signoff/pending`; the flops alone 49.4 ps | `signoff-8` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 39.4, 46.0, 46.4, 45.9 ps | `signoff-8` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1012.8, 964.8, 1012.0 ps; ring flops -2.7 ps from group 1 | `signoff-8` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 3.23% | `signoff-8` (`make check-cells`) |
+| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 1.75% (2,565 hold buffers, the shift pass's one on a synchronizer's D pin among them; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-8` (`make check-cells`) |
+| Cell area | release 1.1 goal at most 8,500 um2 | 8,566.0 um2: missed, listed in `signoff/pending` (8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-8` |
+| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.85 mW | `signoff-8` |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.2%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-8` |
+| Static IR drop, sign-off workload | 3% per rail | 2.11% VDD, 2.07% VSS at 98.85 mW | `signoff-8` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 2.01% VDD, 1.99% VSS (own check, measured activity) | `signoff-8` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 0.68% VDD, 0.56% VSS (own check, all chains toggling) | `signoff-8` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (69,970 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-8` |
+| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-8` |
+| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-8` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-8` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-8` |
+| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-8` |
+| Cells | about 51,000 placed | 53,115 synthesized; 57,493 routed after the ECO | `signoff-8` |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -163,19 +189,17 @@ back in `signoff-5`; and the project's own checks, each seen to fail on a
 bad input (`make reset-sim-fault`, `reset-sim-final-fault`,
 `check-clocks-fault`, `check-cells-fault`, `views-fault`, `ir-final-fault`,
 `ir-final-linearity-fault`, `hold-classes-fault`, and the 2.5 ns switch in
-the scan simulation). Setup and hold are met in every mode and corner, and
-so are slew, the clock targets, the grid, both drop analyses in both modes,
-routing, DRC, LVS and the outline. The ECO stage repairs hold in capture
-and shift from the input ports, buffers a long data net that the earlier
-repairs missed, and moves the clock stage's leaf-slew buffers up their
-branches, which took the core-clock skew from 83.1 to 65.2 ps.
+the scan simulation). Setup and hold are met in every mode and corner, with every flop
+timed in shift and capture, and so are slew, the shift-group skews and
+offsets, the grid, both drop analyses in both modes, routing, DRC, LVS and
+the outline (`signoff-8`). The ECO stage repairs hold in capture and shift
+from the input ports, buffers a long data net that the earlier repairs
+missed, and moves the clock stage's leaf-slew buffers up their branches.
 
-Open: release 1.1's sign-off (`signoff-7`) fails `record` on one figure
-that its re-recording left out (excepted endpoints, 5,119 against the
-recorded 5,151); that row is in `signoff/pending`, and the next step is
-`signoff run signoff/fre.toml --only exceptions --record`, then `signoff
-run --release` on the same build. The ECO route's first attempt still
-stops on one pin (item 6 of release 1.1). The known weaknesses below stay.
+Open: release 1.1's cell-area goal (8,566.0 um2 against 8,500) and the
+core-clock skew over every sink (98.4 ps at SS against 80; the flops alone 49.4 ps), both in
+`signoff/pending`; a build from an empty folder at the committed crossbar
+text (745ee4d) and its `make signoff` have not run.
 
 Known weaknesses:
 
@@ -191,13 +215,22 @@ Known weaknesses:
 - The scan simulation's one-skipped-pulse variant passes because its model
   has no scan-enable wire delay, so it does not show the tester-window case
   that two skipped pulses fix.
-- In shift and capture the timer drops the rising CLK to GCLK arc of every
-  ICG whose SE is held at 1 (`icg-arc-1`), so the project's own clock check
-  holds the clock-mux selects at their pins instead of the ports; sign-off
-  times those registers itself. Release 1.0's ECO shift pass put 54 delay
-  cells on 18 SI pins against misses that came from loading two corners in
-  one session (`shift-hold-1`); the release 1.1 flow's shift pass loads FF
-  alone.
+- The timer drops the rising CLK to GCLK arc of an ICG whose SE is held at
+  1 (`icg-arc-1`), so the shift constraints hold every gate's SE pin at 0
+  and the capture constraints the eight BIST bank gates'. The timer warns
+  on reading them that each such pin's constraint differs from the value
+  propagated from the port (STA-1521; 121 pins in shift, 8 in capture),
+  which is their purpose.
+- The capture constraints bound `scan_en` at the input of each shift mux's
+  select inverter. The timer warns on reading them that these pins are no
+  valid endpoints (STA-1551) and still times the bound there as internal
+  path endpoints (`signoff-8`). The selects themselves sit behind the
+  constants that keep the shift muxes on `scan_clk`, so `make
+  check-clocks` measures the B2 selects and the inverter inputs with the
+  tap inputs held low instead; the inverter's own delay is in neither.
+- At queue depth 4 the workload run's throughput check fails (2,915 per
+  1,000 cycles against the 3,000 required at depth 6), before and after the
+  crossbar mend (`verdict-hold-1`).
 - Shift hold at FF passes with 5.6 ps to spare in release 1.1 (0.1 ps in
   release 1.0), and the smaller route-stage margin leaves more endpoints
   near zero: 4,297 hold endpoints within 20 ps at FF in func, against 788
@@ -213,10 +246,21 @@ Known weaknesses:
   `signoff-6` it left one hold buffer at 327 ps against 320 ps; the slew
   stage after the ECO route catches such pins (`signoff-7`), but the swap
   itself does not take them back.
-- Release 1.1's sign-off (`signoff-7`) ran at commit c9a814d on the build
-  folder of `signoff-6`, which was built from empty at 9c14e10; the two
-  commits differ only in the slew stage and the finish stage's input, which
-  `signoff-7` ran. A build from an empty folder at c9a814d has not run.
+- The clock stage clocks each SRAM's clock pin about 60 ps ahead of its
+  bank's pipeline flops at SS by design, for the hold of the SRAM inputs
+  and the read data's time into UPDATE, so the core-clock skew over every
+  sink, SRAM clock pins included, misses 80 ps (98.4 ps at SS against 80; the flops alone 49.4 ps). A smaller
+  lead costs hold buffers at the SRAM inputs and read time; it has not been
+  tried.
+- The crossing check takes the reset pins in shift and capture on the
+  reason of their entry alone (scheme `other`, not verified): there the
+  tester drives them as timed inputs and each synchronizer's first stage
+  also feeds the next flop of its chain, which the reset entry of the
+  functional modes would refuse. In `signoff-8` core_rst_n's first stage
+  feeds `g_core_reset[1].copy` along its chain.
+- The layout of `signoff-8` was synthesized from the crossbar text of
+  84f70c6, equivalent by proof to the committed one (`xbar-equiv-1`).
+
 - The timing models carry no OCV beyond the 5% derates, and the SRAM has a
   typical view only, under a 10% derate, so every SS figure is an
   estimate.
@@ -224,10 +268,11 @@ Known weaknesses:
   in the same session, since the solver adds its own power from the loaded
   activity to the powers that the check sets (`ir-floor-1`). That rests on
   the solve being linear, which the check tests on every run with a case at
-  half power (within 0.001 mV on `signoff-5` and `signoff-7`). At 100 mW
-  the own check reads 1.95% VDD and 2.14% VSS where sign-off's `ir` reads
-  2.12% and 2.29% at 98.4 mW (`signoff-7`; 1.94/2.14 against 2.13/2.31 in
-  `signoff-5`); the gap of 0.15 to 0.2 points is not explained. The power
+  half power (within 0.001 mV on `signoff-5`, `signoff-7` and
+  `signoff-8`). At 100 mW the own check reads 1.88% VDD and 1.95% VSS
+  where sign-off's `ir` reads 2.11% and 2.07% at 98.85 mW (`signoff-8`;
+  1.95/2.14 against 2.12/2.29 in `signoff-7`); the gap of 0.1 to 0.25
+  points is not explained. The power
   that the check loads was compared by part with sign-off's (`power-1`,
   each part within 6%); the solvers' feeds and the macros' power placement
   were not. The activity comes from a
@@ -271,6 +316,7 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make check-floorplan` | holds the placed and the clock-stage databases to the floorplan and scan targets, and the re-stitched chains to the placement's flops, ends and groups |
 | `make bench`, `make early` | `signoff run` of the lock, design and bench checks; `--early` on the placed database |
 | `make model` | the Murphi models and their counterexample cases |
+| `scripts/bench_depth.sh DEPTH [PLUSARGS]` | the bench in Verilator at another queue depth (every bench run without PLUSARGS) |
 | `make ci` | what CI runs |
 
 Each of the project's own checks has a fault target (`make reset-sim-fault`,
