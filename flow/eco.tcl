@@ -279,11 +279,44 @@ if {$eco_pass eq "func"} {
   set_max_transition 320 [current_design]
   hold_clock_gates
 
+  # slow clock edges
+  # Leaf nets spread over a bank's BIST flops or the ring flops gave clock-pin
+  # slews up to 78 ps at TT on the first routed trial, where 60 ps is allowed.
+  # Those slews are set by the wire and lie about 6 ps below SS, so the loads
+  # of each leaf net above 60 ps at SS move behind a buffer of their own,
+  # placed at their centre.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set slow_clocks [slow_clock_pins 60.0]
+  set slew_buffers 0
+  set slow_pins 0
+  dict for {net_name loads} $slow_clocks {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lappend pins [sta_pin $iterm]
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    incr slow_pins $count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+    # insert_buffer may add a number to the names it is given
+    [[[[lindex $loads 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
+    incr slew_buffers
+  }
+  puts "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
   # core clock skew
   # The clock stage's leaf-slew buffers hang below a leaf net, so their
   # loads arrive one stage after the rest of the tree. On the clock-stage
   # database they are the latest 0.1% of the core flops, 35 to 40 ps behind
-  # the bulk, and route-3 ended 3 ps over the 80 ps skew limit. Each such
+  # the bulk, and route-3 ended 3 ps over the 80 ps skew limit. The slew
+  # buffers of this pass, above, are such buffers too: placed after the trim,
+  # one of them left two flops of bank 6 about 40 ps behind the rest of shift
+  # group 2 (signoff-9). Each such
   # buffer moves up the branch of its leaf driver, to the net that gives its
   # loads about the arrival of the driver's own loads. Loads still more than
   # 70 ps before the latest of the others (nominal SS delays, as the clock
@@ -401,36 +434,6 @@ if {$eco_pass eq "func"} {
   puts $skew_note
   sign_off_derates
 
-  # slow clock edges
-  # Leaf nets spread over a bank's BIST flops or the ring flops gave clock-pin
-  # slews up to 78 ps at TT on the first routed trial, where 60 ps is allowed.
-  # Those slews are set by the wire and lie about 6 ps below SS, so the loads
-  # of each leaf net above 60 ps at SS move behind a buffer of their own,
-  # placed at their centre.
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set slow_clocks [slow_clock_pins 60.0]
-  set slew_buffers 0
-  set slow_pins 0
-  dict for {net_name loads} $slow_clocks {
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lappend pins [sta_pin $iterm]
-      lassign [$iterm getAvgXY] - x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $loads]
-    incr slow_pins $count
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
-    # insert_buffer may add a number to the names it is given
-    [[[[lindex $loads 0] getNet] getFirstOutput] getInst] setDoNotTouch 1
-    incr slew_buffers
-  }
-  puts "clock slew: $slow_pins pins over 60 ps at SS, $slew_buffers buffers"
   repair_timing -setup -skip_last_gasp -max_utilization 75
 }
 # A few ps of hold margin cover the block's use in a flat top-level
