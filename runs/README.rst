@@ -46,6 +46,8 @@ release-1.1    c9a814d release      n/a      n/a      n/a        n/a      n/a   
 verdict-hold-1 73b83c8 RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
 xbar-equiv-1   745ee4d equivalence  n/a      n/a      n/a        n/a      n/a   n/a        n/a
 signoff-8      84f70c6 sign-off     +10.1    0        +6.5       0        0     8,566      57,493
+signoff-9      2ab5c23 sign-off     +12.4    0        +4.1       0        0     8,571      57,835
+eco-order-1    (text)  ECO pass     n/a      n/a      n/a        n/a      n/a   n/a        n/a
 ============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -122,3 +124,10 @@ run --record`` and the own checks at 745ee4d, whose crossbar text
 xbar-equiv-1 proves equivalent to the one that was synthesized. Its hold
 column is the worst hold of every mode and corner (func, mbist, shift and
 capture at FF).
+
+signoff-9 is the same mend built from an empty folder at 2ab5c23 (the
+committed crossbar text) on 12 threads, every stage and ``make signoff``
+(with ``--record``) at that commit: SIGNOFF OPEN on the cell-area goal,
+and the own clock check misses the skew of shift group 2 by 1.2 ps.
+eco-order-1 runs the ECO's func pass with its slew buffers placed before
+its skew trim on signoff-9's routed database, without the route.

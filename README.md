@@ -10,24 +10,26 @@ every flop is on one of sixteen scan chains in four staggered shift-clock
 groups. The block is one flat level, `fre`, in ASAP7 at 1.0 GHz at the SS
 corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
-![Routed fre without its supply nets](runs/signoff-8/final_signal.png)
+![Routed fre without its supply nets](runs/signoff-9/final_signal.png)
 
-The picture is the routed block of run `signoff-8` after its ECO, at the
+The picture is the routed block of run `signoff-9` after its ECO, at the
 fixed outline (231.768 x 165.510 um) with the supply nets hidden: the row of
 eight SRAMs across the middle with the M4 and M5 wiring of the channels
 between the macro pairs, the cell bands north and south of the row, the
 command pins on the west edge, the verdict pins on the east, the ring on the
 north and the scan ports on the south. The clock nets alone are in
-`runs/signoff-8/final_clock.png`; release 1.0's pictures are in
+`runs/signoff-9/final_clock.png`; release 1.0's pictures are in
 `runs/signoff-5/` and release 1.1's in `runs/signoff-6/`.
 
-The current layout is `signoff-8`: the verdict crossbar mend (below) laid
-out from an empty build folder on 14 threads, with release 1.1's flow. Its
-sign-off: SIGNOFF OPEN, 29 checks passed, open: `goals` (run `signoff-8`,
-at commit 5304c3e's configuration on the build). The block meets every timing, electrical, layout and
-function check in every mode and corner; it misses release 1.1's cell-area
-goal (8,566.0 um2 against 8,500) and the core-clock skew over every sink
-(98.4 ps at SS against 80; the flops alone 49.4 ps), both listed in `signoff/pending`. Release 1.0 (commit
+The current layout is `signoff-9`: the verdict crossbar mend (below) laid
+out from an empty build folder at commit 2ab5c23 on 12 threads, with
+release 1.1's flow, by one build and its `make signoff`. Its sign-off:
+SIGNOFF OPEN, 28 checks passed, open: `goals` (`record` wrote the run's
+figures to `runs/signoff.csv`). The block meets every timing, electrical,
+layout and function check in every mode and corner; it misses release
+1.1's cell-area goal (8,570.7 um2 against 8,500), the core-clock skew over
+every sink (95.5 ps at SS against 80) and the skew of shift group 2 (81.2
+ps against 80), all listed in `signoff/pending`. Release 1.0 (commit
 9f7e787, `signoff-5`, SIGNOFF PASS) stays the signed-off release.
 
 ## Release 1.0
@@ -58,7 +60,7 @@ Release 1.1 was built (`signoff-6`, from an empty build folder at
 signed off: `signoff-7` failed `record` alone, on one figure that the
 re-recording of `runs/signoff.csv` had left out. Its flow carries on,
 unchanged but for the items below, in the build of the verdict crossbar
-mend (`signoff-8`).
+mend (`signoff-8`, `signoff-9`).
 
 | Change | Result | Run |
 |---|---|---|
@@ -110,19 +112,18 @@ measure the core-clock skew over every sink, the SRAM clock pins included.
 | Item | Result | Run |
 |---|---|---|
 | Bench test `verdict_hold` (the backpressure run starts with it; the bench may hold twelve runs) | fails on the former crossbar at queue depths 4, 6 and 8 (no verdict for context 1308 on link 0 while link 3 withheld its credits with context 1980 waiting), passes on the mended one; every bench run passes at depths 6 and 8, and at depth 4 all but the workload run, whose 3,000 throughput check fails at 2,915 before and after the mend, as the specification's depth-4 figure (2.92) says | `verdict-hold-1` |
-| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-8` |
+| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-9` |
 | Crossbar area at synthesis | 1,044.0 to 1,250.7 um2 (six row comparators a bank, the entries' age and same-context relations) | `verdict-hold-1` |
-| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-8` |
-| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,028 to 4,033 ps in capture at SS; `make check-clocks`: latest arrival 2,583 to 2,691 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-8` |
-| Core-clock skew over every sink | 98.4 ps at SS over the flops and the eight SRAM clock pins (SRAMs 372.0 to 407.3 ps, flops 421.0 to 470.4 ps): missed, listed in `signoff/pending`; the flops alone 49.4 ps | `signoff-8` |
-| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins | `signoff-8` |
+| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-9` |
+| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,474.9 to 4,476.1 ps in capture at SS; `make check-clocks`: latest arrival 2,123.1 to 2,124.4 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-9` |
+| Core-clock skew over every sink | 95.5 ps at SS over the flops and the eight SRAM clock pins (SRAMs 409.1 to 424.5 ps, flops 423.5 to 504.6 ps): missed, listed in `signoff/pending`; the flops alone 81.2 ps (49.4 ps in `signoff-8`) | `signoff-9` |
+| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins | `signoff-8`, `signoff-9` |
 
-The layout's netlist was synthesized from the crossbar text of 84f70c6;
-the committed text (745ee4d) spells the same logic with constant indices
-for Icarus Verilog, and `xbar-equiv-1` proves the two equivalent (sign-off's
-`equiv` also holds the committed RTL against the layout's netlist). A build
-from an empty folder at the committed text has not run; `runs/signoff.csv`
-holds `signoff-8`'s figures.
+`signoff-9` is the build from an empty folder at the committed crossbar
+text (745ee4d, which spells the logic of 84f70c6 with constant indices for
+Icarus Verilog; `xbar-equiv-1` proves the two equivalent), and
+`runs/signoff.csv` holds its figures. `signoff-8`, synthesized from the
+84f70c6 text, is kept as a record.
 
 ## RTL freeze
 
@@ -134,41 +135,41 @@ failing test, written in its commit.
 
 ## Targets and results
 
-Figures of the routed block come from `signoff-8` (the layout of the
-verdict crossbar mend from an empty build folder; sign-off and own checks
-at 745ee4d), unless the row names another run. Release 1.0's figures are in
+Figures of the routed block come from `signoff-9` (the layout of the
+verdict crossbar mend from an empty build folder at 2ab5c23, with its
+sign-off and own checks), unless the row names another run. Release 1.0's figures are in
 `runs/signoff-5/record.rst` and release 1.1's in
 `runs/signoff-7/record.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-8` (bench `+test=workload +seed=1`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-8` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-8` |
-| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-8` (bench `+test=backpressure +seed=4`) |
-| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +10.1 ps (func, SS) | `signoff-8` |
-| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +6.5 ps at FF in every mode, +18.3 ps at SS | `signoff-8` |
-| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,028 to 4,033 ps in capture at SS; `make check-clocks`: latest arrival 2,583 to 2,691 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-8` |
-| Clock-pin slew at TT | 60 ps | 53.2 ps | `signoff-8` |
-| Data slew at SS | 320 ps (Liberty) | met; worst 297.7 ps | `signoff-8` |
-| Core-clock skew at SS, every sink | 80 ps | 98.4 ps at SS over the flops and the eight SRAM clock pins (SRAMs 372.0 to 407.3 ps, flops 421.0 to 470.4 ps): missed, listed in `signoff/pending`; the flops alone 49.4 ps | `signoff-8` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 39.4, 46.0, 46.4, 45.9 ps | `signoff-8` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 1012.8, 964.8, 1012.0 ps; ring flops -2.7 ps from group 1 | `signoff-8` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 3.23% | `signoff-8` (`make check-cells`) |
-| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 1.75% (2,565 hold buffers, the shift pass's one on a synchronizer's D pin among them; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-8` (`make check-cells`) |
-| Cell area | release 1.1 goal at most 8,500 um2 | 8,566.0 um2: missed, listed in `signoff/pending` (8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-8` |
-| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.85 mW | `signoff-8` |
-| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.2%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-8` |
-| Static IR drop, sign-off workload | 3% per rail | 2.11% VDD, 2.07% VSS at 98.85 mW | `signoff-8` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 2.01% VDD, 1.99% VSS (own check, measured activity) | `signoff-8` (`make ir-final`) |
-| Static IR drop, shift | 3% per rail | 0.68% VDD, 0.56% VSS (own check, all chains toggling) | `signoff-8` (`make ir-final`) |
-| DRC, LVS, routing | clean | 0 judged markers (69,970 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-8` |
-| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-8` |
-| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-8` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-8` (`make reset-sim`, `make reset-sim-final`) |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-8` |
-| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-8` |
-| Cells | about 51,000 placed | 53,115 synthesized; 57,493 routed after the ECO | `signoff-8` |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-9` (bench `+test=workload +seed=1`) |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-9` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-9` |
+| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-9` (bench `+test=backpressure +seed=4`) |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +12.4 ps (func, SS) | `signoff-9` |
+| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +4.1 ps at FF in every mode, +19.4 ps at SS | `signoff-9` |
+| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,474.9 to 4,476.1 ps in capture at SS; `make check-clocks`: latest arrival 2,123.1 to 2,124.4 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-9` |
+| Clock-pin slew at TT | 60 ps | 46.6 ps | `signoff-9` |
+| Data slew at SS | 320 ps (Liberty) | met; worst 295.7 ps | `signoff-9` |
+| Core-clock skew at SS, every sink | 80 ps | 95.5 ps at SS over the flops and the eight SRAM clock pins (SRAMs 409.1 to 424.5 ps, flops 423.5 to 504.6 ps): missed, listed in `signoff/pending`; the flops alone 81.2 ps, 70.0 ps without the two flops of the group 2 miss below | `signoff-9` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 36.5, 57.7, 81.2, 37.5 ps: group 2 missed by 1.2 ps, listed in `signoff/pending` (two BIST flops of bank 6 behind a clock-slew buffer of the ECO, 504.6 ps against 493.5 ps for the next; the flow now places those buffers before its skew trim, not yet built) | `signoff-9` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1035.3, 1025.8, 924.2 ps; ring flops -36.0 ps from group 1 | `signoff-9` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 3.35% | `signoff-9` (`make check-cells`) |
+| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.13% (3,128 hold buffers, the shift pass's five delay cells among them; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-9` (`make check-cells`) |
+| Cell area | release 1.1 goal at most 8,500 um2 | 8,570.7 um2: missed, listed in `signoff/pending` (8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-9` |
+| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.61 mW | `signoff-9` |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.3%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-9` |
+| Static IR drop, sign-off workload | 3% per rail | 2.09% VDD, 2.11% VSS at 98.61 mW | `signoff-9` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 2.07% VDD, 1.98% VSS (own check, measured activity) | `signoff-9` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 0.61% VDD, 0.56% VSS (own check, all chains toggling) | `signoff-9` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (70,321 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-9` |
+| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-9` |
+| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-9` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-9` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-9` |
+| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-9` |
+| Cells | about 51,000 placed | 53,191 synthesized; 57,835 routed after the ECO | `signoff-9` |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -192,14 +193,20 @@ bad input (`make reset-sim-fault`, `reset-sim-final-fault`,
 the scan simulation). Setup and hold are met in every mode and corner, with every flop
 timed in shift and capture, and so are slew, the shift-group skews and
 offsets, the grid, both drop analyses in both modes, routing, DRC, LVS and
-the outline (`signoff-8`). The ECO stage repairs hold in capture and shift
+the outline (`signoff-9`), but for the skew of shift group 2 (below). The ECO stage repairs hold in capture and shift
 from the input ports, buffers a long data net that the earlier repairs
 missed, and moves the clock stage's leaf-slew buffers up their branches.
 
-Open: release 1.1's cell-area goal (8,566.0 um2 against 8,500) and the
-core-clock skew over every sink (98.4 ps at SS against 80; the flops alone 49.4 ps), both in
-`signoff/pending`; a build from an empty folder at the committed crossbar
-text (745ee4d) and its `make signoff` have not run.
+Open, all in `signoff/pending` (`signoff-9`): release 1.1's cell-area goal
+(8,570.7 um2 against 8,500); the core-clock skew over every sink (95.5 ps
+at SS against 80; the flops alone 81.2 ps); the skew of shift group 2
+(81.2 ps against 80). Two BIST flops of bank 6 hang behind a clock-slew
+buffer that the ECO's func pass placed after its skew trim, so the trim
+never saw them: 504.6 ps against 493.5 ps for the next flop of the group,
+70.0 ps of skew without them. The ECO stage now places its slew buffers
+before the trim, which moves them up their branch like the clock stage's;
+that order has been run through the func pass on `signoff-9`'s routed
+database only (`eco-order-1`), not routed or signed off.
 
 Known weaknesses:
 
@@ -224,7 +231,7 @@ Known weaknesses:
 - The capture constraints bound `scan_en` at the input of each shift mux's
   select inverter. The timer warns on reading them that these pins are no
   valid endpoints (STA-1551) and still times the bound there as internal
-  path endpoints (`signoff-8`). The selects themselves sit behind the
+  path endpoints (`signoff-9`). The selects themselves sit behind the
   constants that keep the shift muxes on `scan_clk`, so `make
   check-clocks` measures the B2 selects and the inverter inputs with the
   tap inputs held low instead; the inverter's own delay is in neither.
@@ -249,7 +256,9 @@ Known weaknesses:
 - The clock stage clocks each SRAM's clock pin about 60 ps ahead of its
   bank's pipeline flops at SS by design, for the hold of the SRAM inputs
   and the read data's time into UPDATE, so the core-clock skew over every
-  sink, SRAM clock pins included, misses 80 ps (98.4 ps at SS against 80; the flops alone 49.4 ps). A smaller
+  sink, SRAM clock pins included, misses 80 ps (95.5 ps at SS against 80 in
+  `signoff-9`; 98.4 ps in `signoff-8`, where the flops alone spread 49.4
+  ps). A smaller
   lead costs hold buffers at the SRAM inputs and read time; it has not been
   tried.
 - The crossing check takes the reset pins in shift and capture on the
@@ -258,8 +267,6 @@ Known weaknesses:
   also feeds the next flop of its chain, which the reset entry of the
   functional modes would refuse. In `signoff-8` core_rst_n's first stage
   feeds `g_core_reset[1].copy` along its chain.
-- The layout of `signoff-8` was synthesized from the crossbar text of
-  84f70c6, equivalent by proof to the committed one (`xbar-equiv-1`).
 
 - The timing models carry no OCV beyond the 5% derates, and the SRAM has a
   typical view only, under a 10% derate, so every SS figure is an
@@ -268,11 +275,11 @@ Known weaknesses:
   in the same session, since the solver adds its own power from the loaded
   activity to the powers that the check sets (`ir-floor-1`). That rests on
   the solve being linear, which the check tests on every run with a case at
-  half power (within 0.001 mV on `signoff-5`, `signoff-7` and
-  `signoff-8`). At 100 mW the own check reads 1.88% VDD and 1.95% VSS
-  where sign-off's `ir` reads 2.11% and 2.07% at 98.85 mW (`signoff-8`;
-  1.95/2.14 against 2.12/2.29 in `signoff-7`); the gap of 0.1 to 0.25
-  points is not explained. The power
+  half power (within 0.001 mV on `signoff-5`, `signoff-7`,
+  `signoff-8` and `signoff-9`). At 100 mW the own check reads 1.94% VDD and
+  1.94% VSS where sign-off's `ir` reads 2.09% and 2.11% at 98.61 mW
+  (`signoff-9`; 1.88/1.95 against 2.11/2.07 in `signoff-8`); the gap of 0.1
+  to 0.25 points is not explained. The power
   that the check loads was compared by part with sign-off's (`power-1`,
   each part within 6%); the solvers' feeds and the macros' power placement
   were not. The activity comes from a
