@@ -52,3 +52,8 @@ incremental route, the finish and any sign-off on this order. So the
 arrival of the two flops after the move, with the moved buffer's wire
 extracted, is not known; the prediction that chooses the tap counts 0.3 ps
 a um of wire.
+
+``make check-clocks``'s script on the pass's database with the route's SPEF
+(``BUILD_DIR`` the scratch folder, ``SPEF_FILE`` ``6_route.spef``) stops, as
+it must on parasitics that do not cover the netlist: "614 drivers lack
+parasitics and 122 have them in part". No skew figure of this order exists.
