@@ -48,6 +48,7 @@ xbar-equiv-1   745ee4d equivalence  n/a      n/a      n/a        n/a      n/a   
 signoff-8      84f70c6 sign-off     +10.1    0        +6.5       0        0     8,566      57,493
 signoff-9      2ab5c23 sign-off     +12.4    0        +4.1       0        0     8,571      57,835
 eco-order-1    (text)  ECO pass     n/a      n/a      n/a        n/a      n/a   n/a        n/a
+eco-order-2    c7b3b7e ECO, finish  +12.3    0        +4.1       n/a      0     8,571      57,837
 ============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -130,4 +131,6 @@ committed crossbar text) on 12 threads, every stage and ``make signoff``
 (with ``--record``) at that commit: SIGNOFF OPEN on the cell-area goal,
 and the own clock check misses the skew of shift group 2 by 1.2 ps.
 eco-order-1 runs the ECO's func pass with its slew buffers placed before
-its skew trim on signoff-9's routed database, without the route.
+its skew trim on signoff-9's routed database, without the route. eco-order-2
+runs that ECO stage through its route and the finish on signoff-9's route;
+its timing is the flow's own, and only the own clock and cell checks ran.

@@ -153,7 +153,7 @@ sign-off and own checks), unless the row names another run. Release 1.0's figure
 | Clock-pin slew at TT | 60 ps | 46.6 ps | `signoff-9` |
 | Data slew at SS | 320 ps (Liberty) | met; worst 295.7 ps | `signoff-9` |
 | Core-clock skew at SS, every sink | 80 ps | 95.5 ps at SS over the flops and the eight SRAM clock pins (SRAMs 409.1 to 424.5 ps, flops 423.5 to 504.6 ps): missed, listed in `signoff/pending`; the flops alone 81.2 ps, 70.0 ps without the two flops of the group 2 miss below | `signoff-9` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 36.5, 57.7, 81.2, 37.5 ps: group 2 missed by 1.2 ps, listed in `signoff/pending` (two BIST flops of bank 6 behind a clock-slew buffer of the ECO, 504.6 ps against 493.5 ps for the next; the flow now places those buffers before its skew trim, not yet built) | `signoff-9` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 36.5, 57.7, 81.2, 37.5 ps: group 2 missed by 1.2 ps, listed in `signoff/pending` (two BIST flops of bank 6 behind a clock-slew buffer of the ECO, 504.6 ps against 493.5 ps for the next; the flow now places those buffers before its skew trim: 70.1 ps in `eco-order-2`, not signed off) | `signoff-9` (`make check-clocks`) |
 | Shift-group offset at SS | 1.0 ns within 100 ps | 1035.3, 1025.8, 924.2 ps; ring flops -36.0 ps from group 1 | `signoff-9` (`make check-clocks`) |
 | SLVT share of cells | at most 25% | 3.35% | `signoff-9` (`make check-cells`) |
 | Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.13% (3,128 hold buffers, the shift pass's five delay cells among them; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-9` (`make check-cells`) |
@@ -205,8 +205,10 @@ buffer that the ECO's func pass placed after its skew trim, so the trim
 never saw them: 504.6 ps against 493.5 ps for the next flop of the group,
 70.0 ps of skew without them. The ECO stage now places its slew buffers
 before the trim, which moves them up their branch like the clock stage's;
-that order has been run through the func pass on `signoff-9`'s routed
-database only (`eco-order-1`), not routed or signed off.
+on `signoff-9`'s route the ECO stage with that order, routed and
+finished, gives 70.1 ps in group 2 and 84.4 ps over every core-clock sink
+(`eco-order-2`, own clock and cell checks only; that database is not
+signed off).
 
 Known weaknesses:
 
