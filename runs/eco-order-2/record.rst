@@ -30,6 +30,12 @@ against ``signoff-9``: group 2 81.2 to 70.1 ps, core clock over every sink
 95.5 to 84.4 ps, flops alone 81.2 to 70.1 ps. ``make check-cells``: 57,837
 cells, 8,570.8 um2, hold buffers 3,130 (2.13%), SLVT 3.35%, PASS.
 
+``signoff run signoff/fre.toml --only slack,clocks,electrical -j 8`` on
+this database (its own --out): ``slack`` 72 of 72 and ``electrical`` 25 of
+25 passed (setup +12.3 ps func SS, hold +4.1 ps at FF and +19.5 ps at SS in
+every mode, by ``scripts/signoff_slack_table.py``); ``clocks`` had not
+reported when this record was written.
+
 What was not run on this database: the full sign-off, the views, the drop
 checks, the scan and reset simulations. It is not a layout of record; the
 order needs one build and ``make signoff`` to stand.
