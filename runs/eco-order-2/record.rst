@@ -33,8 +33,9 @@ cells, 8,570.8 um2, hold buffers 3,130 (2.13%), SLVT 3.35%, PASS.
 ``signoff run signoff/fre.toml --only slack,clocks,electrical -j 8`` on
 this database (its own --out): ``slack`` 72 of 72 and ``electrical`` 25 of
 25 passed (setup +12.3 ps func SS, hold +4.1 ps at FF and +19.5 ps at SS in
-every mode, by ``scripts/signoff_slack_table.py``); ``clocks`` had not
-reported when this record was written.
+every mode, by ``scripts/signoff_slack_table.py``); the run was stopped
+before ``clocks`` had
+reported, to land within the session.
 
 What was not run on this database: the full sign-off, the views, the drop
 checks, the scan and reset simulations. It is not a layout of record; the
