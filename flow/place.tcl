@@ -167,6 +167,16 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 step_done "repair_design"
 
+# scan_en tree (flow/scan.tcl); repair_design then sizes its top levels
+lassign [scan_tree_build scan_en BUFx4f_ASAP7_75t_R {40 12 8}] removed added
+if {$added == 0} {
+  error "scan tree: no buffer put in on scan_en"
+}
+global_connect
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+step_done "scan_en tree"
+
 # setup repair at SS, with the sign-off derates
 # The macro has only a typical view, so it gets twice the cell derate.
 set_timing_derate -early 0.95 -cell_delay

@@ -414,3 +414,141 @@ proc scan_write_chains {chains file_name} {
   }
   close $file
 }
+
+# scan_en distribution
+# The placer's slew repair buffers scan_en, whose ~9,650 loads span the die,
+# along the net's Steiner tree: about 390 BUFx16f in chains some 40 deep
+# (126 um2, 1.5 ns). Its loads switch only between shift and capture, so a
+# clustered tree of small buffers serves: the loads are split by location
+# into groups of at most 40, each group gets a BUFx4f at its centre, and the
+# new buffers are grouped again (12, then 8) up to the port's own buffer.
+# On signoff-9's placed database this gave 268 BUFx4f plus the few larger
+# buffers that repair_design then puts at the top (93 um2 less, 0.6 ns
+# instead of 1.5 ns).
+proc scan_tree_buffers {port} {
+  set block [ord::get_db_block]
+  set todo [list [[$block findBTerm $port] getNet]]
+  set buffers {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend todo [[scan_tree_output $inst] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc scan_tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "scan tree: [$inst getName] has no output"
+}
+
+proc scan_tree_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "scan tree: [$inst getName] has no input"
+}
+
+# Splits {x y iterm} items into ceil(n / limit) groups of near equal size by
+# cutting across the longer side of their box.
+proc scan_tree_split {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set by_x [lsort -integer -index 0 $items]
+  set by_y [lsort -integer -index 1 $items]
+  set width [expr {[lindex $by_x end 0] - [lindex $by_x 0 0]}]
+  set height [expr {[lindex $by_y end 1] - [lindex $by_y 0 1]}]
+  set sorted [expr {$width >= $height ? $by_x : $by_y}]
+  set cut [expr {($count * ($groups / 2) + $groups / 2) / $groups}]
+  return [concat [scan_tree_split [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [scan_tree_split [lrange $sorted $cut end] $limit]]
+}
+
+proc scan_tree_build {port buffer limits} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set buffers [scan_tree_buffers $port]
+  if {![llength $buffers]} {
+    error "scan tree: $port has no input buffer"
+  }
+  # The first buffer is the port's own, which stays; every buffer below it
+  # goes, and its loads move to the port buffer's net.
+  set root_net [[scan_tree_output [lindex $buffers 0]] getNet]
+  foreach inst [lrange $buffers 1 end] {
+    set net [[scan_tree_output $inst] getNet]
+    [scan_tree_input $inst] disconnect
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set removed [expr {[llength $buffers] - 1}]
+  set added 0
+  set level 0
+  set half_width [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  foreach limit $limits {
+    set items {}
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[llength $items] <= $limit} {
+      break
+    }
+    set count 0
+    foreach group [scan_tree_split $items $limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set name ${port}_tree_${level}_$count
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      $inst setLocation [expr {$sum_x / [llength $group] - $half_width}] \
+        [expr {$sum_y / [llength $group] - $half_height}]
+      $inst setPlacementStatus PLACED
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [scan_tree_output $inst] connect $net
+      [scan_tree_input $inst] connect $root_net
+      incr count
+    }
+    puts "scan tree: $port level $level, $count $buffer over [llength $items] loads"
+    incr added $count
+    incr level
+  }
+  puts "scan tree: $port, $removed buffers taken out, $added put in"
+  return [list $removed $added]
+}
