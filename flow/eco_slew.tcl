@@ -7,9 +7,18 @@
 # extracted parasitics of the ECO route, and moves the driver of every net
 # with a pin above the target slew at SS to the next faster flavour of the
 # same cell (RVT to LVT, LVT to SLVT). ASAP7's flavours share one footprint
-# and pin shapes, so no wire changes and the SPEF stays valid. It stops with
-# an error if a violator remains, or if setup at SS or hold at FF falls
-# below zero, and writes 6_eco_slew.odb and reports/6_eco_slew.rpt.
+# and pin shapes, so no wire changes and the SPEF stays valid.
+#
+# It then guards setup the same way. The ECO passes and the threshold swap
+# judge setup on the route stage's extraction, and the ECO route moves wires,
+# so a path can come out a few ps under zero at SS. While setup at SS is
+# under the target, the combinational cells and data buffers on the paths
+# under it go to the next faster flavour, a round at a time. Flops, clock
+# gates, the clock trees and the macros keep their flavour.
+#
+# It stops with an error if a slew violator remains, or if setup at SS or
+# hold at FF is below zero at the end, and writes 6_eco_slew.odb and
+# reports/6_eco_slew.rpt.
 
 set ::env(CORNERS) "ss ff"
 source [file join [file dirname [info script]] common.tcl]
@@ -123,6 +132,54 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# setup guard
+set setup_target 3.0
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+  set setup_target $::env(ECO_SETUP_TARGET)
+}
+set setup_mid [scene_slack ss max]
+set setup_swaps {}
+for {set round 0} {$round < 6} {incr round} {
+  if {[scene_slack ss max] >= $setup_target} {
+    break
+  }
+  set changed 0
+  set done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $setup_target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set name [$inst getName]
+      set old [[$inst getMaster] getName]
+      if {[dict exists $done $name] || [$inst isDoNotTouch]
+          || [regexp {^(clkbuf|clkload|delaybuf)} $name]
+          || [regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $old]} {
+        continue
+      }
+      dict set done $name 1
+      set master [faster_master $old]
+      if {$master eq ""} {
+        continue
+      }
+      $inst swapMaster $master
+      lappend setup_swaps [list $name $old [$master getName] [get_full_name [get_property $path endpoint]]]
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/6_eco.spef
+  }
+  puts [format "eco slew: setup round %d, %d cells faster, setup %.1f ps at SS" \
+    $round $changed [scene_slack ss max]]
+}
+
 set after [slew_violators $limit]
 set near_after [slew_violators $target]
 set_max_transition $limit [current_design]
@@ -138,10 +195,16 @@ puts $report [format "%-36s %10d %10d" "pins over $target ps at SS" [llength $ne
 puts $report [format "%-36s %10.1f %10.1f" "setup WNS at SS (ps)" $setup_before $setup_after]
 puts $report [format "%-36s %10.1f %10.1f" "hold WNS at FF (ps)" $hold_before $hold_after]
 puts $report ""
-puts $report "[llength $swaps] cells moved to a faster flavour"
+puts $report "[llength $swaps] cells moved to a faster flavour for slew"
 foreach swap $swaps {
   lassign $swap name old new pin_name
   puts $report "  $name: $old to $new (pin $pin_name)"
+}
+puts $report [format "setup guard: target %.1f ps at SS, %.1f ps after the slew swaps, %d cells moved to a faster flavour" \
+  $setup_target $setup_mid [llength $setup_swaps]]
+foreach swap $setup_swaps {
+  lassign $swap name old new endpoint
+  puts $report "  $name: $old to $new (path to $endpoint)"
 }
 puts $report [format "total %d s" [expr {[clock seconds] - $run_start}]]
 close $report
