@@ -114,13 +114,13 @@ export views_fault_tcl
 views-fault:
 	rm -rf $(FAULT_DIR)/views
 	mkdir -p $(FAULT_DIR)/views/reports
-	for file in 6_final.odb 6_final.v 6_final.gds 6_route.spef 6_eco.spef 5_scan_chains.txt; do \
+	for file in 6_final.odb 6_final.v 6_final.gds 6_route.spef 6_eco.spef 6_eco_slew.spef 5_scan_chains.txt; do \
 	  if [ -f $(BUILD_DIR)/$$file ]; then ln -s $(abspath $(BUILD_DIR))/$$file $(FAULT_DIR)/views/$$file; fi; \
 	done
 	cp -r $(VIEWS_DIR) $(FAULT_DIR)/views/views
 	cp $(BUILD_DIR)/reports/views_*.data $(FAULT_DIR)/views/reports/
 	printf '%s\n' "$$views_fault_tcl" > $(FAULT_DIR)/views/make_fault.tcl
-	spef=$$(ls $(FAULT_DIR)/views/6_eco.spef $(FAULT_DIR)/views/6_route.spef 2>/dev/null | head -1); \
+	spef=$$(ls $(FAULT_DIR)/views/6_eco_slew.spef $(FAULT_DIR)/views/6_eco.spef $(FAULT_DIR)/views/6_route.spef 2>/dev/null | head -1); \
 	BUILD_DIR=$(FAULT_DIR)/views VIEW_SPEF=$$spef $(CHECK_OPENROAD) $(FAULT_DIR)/views/make_fault.tcl
 	awk '/^chain 5 / { $$NF = $$NF - 1; print; skip = 1; next } skip && !/^#/ { skip = 0; next } { print }' \
 	  $(VIEWS_DIR)/fre_scan_chains.txt > $(FAULT_DIR)/views/views/fre_scan_chains.txt
@@ -189,7 +189,7 @@ check-clocks-fault:
 	mkdir -p $(FAULT_DIR)/clocks
 	printf '%s\n' "$$clock_fault_tcl" > $(FAULT_DIR)/clocks/make_fault.tcl
 	FAULT_DB=$(FAULT_DIR)/clocks/6_final.odb $(CHECK_OPENROAD) $(FAULT_DIR)/clocks/make_fault.tcl
-	for spef in 6_route.spef 6_eco.spef; do \
+	for spef in 6_route.spef 6_eco.spef 6_eco_slew.spef; do \
 	  if [ -f $(BUILD_DIR)/$$spef ]; then ln -sf $(abspath $(BUILD_DIR))/$$spef $(FAULT_DIR)/clocks/$$spef; fi; \
 	done
 	BUILD_DIR=$(FAULT_DIR)/clocks $(CHECK_OPENROAD) scripts/check_clocks.tcl; status=$$?; \
@@ -203,7 +203,7 @@ check-clocks-fault:
 	sed 's/^set_max_delay 6600 -from \[get_ports scan_en\]/set_max_delay 1700 -from [get_ports scan_en]/' \
 	  flow/sdc/fre_capture.sdc > $(FAULT_DIR)/bound/fre_capture.sdc
 	grep -q "^set_max_delay 1700 -from" $(FAULT_DIR)/bound/fre_capture.sdc
-	for file in 6_final.odb 6_route.spef 6_eco.spef; do \
+	for file in 6_final.odb 6_route.spef 6_eco.spef 6_eco_slew.spef; do \
 	  if [ -f $(BUILD_DIR)/$$file ]; then ln -sf $(abspath $(BUILD_DIR))/$$file $(FAULT_DIR)/bound/$$file; fi; \
 	done
 	BUILD_DIR=$(FAULT_DIR)/bound CAPTURE_SDC=$(FAULT_DIR)/bound/fre_capture.sdc $(CHECK_OPENROAD) scripts/check_clocks.tcl; status=$$?; \

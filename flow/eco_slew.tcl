@@ -19,6 +19,12 @@
 # It stops with an error if a slew violator remains, or if setup at SS or
 # hold at FF is below zero at the end, and writes 6_eco_slew.odb and
 # reports/6_eco_slew.rpt.
+#
+# Last, it renames every net that bears a cell's name, since a Verilog module
+# has one namespace for both: the placement stage's scan_en tree names each
+# net after the buffer that drives it, and a netlist with both names fails
+# to read. The wires stay; the stage extracts the renamed database again
+# into 6_eco_slew.spef, which the views and the own checks read.
 
 set ::env(CORNERS) "ss ff"
 source [file join [file dirname [info script]] common.tcl]
@@ -216,4 +222,35 @@ if {[llength $after]} {
 if {$setup_after < 0 || $hold_after < 0} {
   error "eco slew: setup $setup_after ps at SS, hold $hold_after ps at FF after the swaps"
 }
+
+# net names
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  if {![$net rename $new_name]} {
+    error "eco slew: net $name could not be renamed to $new_name"
+  }
+  incr renamed
+}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "eco slew: net [$net getName] still bears a cell's name"
+  }
+}
+set report [open $build_dir/reports/6_eco_slew.rpt a]
+puts $report "$renamed nets renamed that bore a cell's name"
+close $report
+puts "eco slew: $renamed nets renamed that bore a cell's name"
 write_db $build_dir/6_eco_slew.odb
+
+# parasitics of the renamed database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco_slew.spef

@@ -18,6 +18,10 @@ set spef_file $build_dir/6_route.spef
 if {[file exists $build_dir/6_eco.spef]} {
   set spef_file $build_dir/6_eco.spef
 }
+# The slew stage extracts its renamed database again.
+if {[file exists $build_dir/6_eco_slew.spef]} {
+  set spef_file $build_dir/6_eco_slew.spef
+}
 if {[info exists ::env(HOLD_SPEF)]} {
   set spef_file $::env(HOLD_SPEF)
 }

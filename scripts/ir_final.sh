@@ -34,6 +34,10 @@ spef=$db_dir/6_route.spef
 if [ -f "$db_dir/6_eco.spef" ]; then
   spef=$db_dir/6_eco.spef
 fi
+# the slew stage extracts its renamed database again
+if [ -f "$db_dir/6_eco_slew.spef" ]; then
+  spef=$db_dir/6_eco_slew.spef
+fi
 for file in "$IR_ODB" "$netlist" "$spef" "$chains" "$IR_BUMPS"; do
   [ -f "$file" ] || fail "no $file"
 done
