@@ -6,8 +6,9 @@ core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
 Unless a figure says otherwise, it comes from the database of run
-``signoff-9``, built from an empty build folder with the mended verdict
-crossbar (run record ``signoff-9``). The tables of clock arrivals and
+``signoff-10``, built from an empty build folder with the mended verdict
+crossbar and the placement stage's clustered ``scan_en`` tree (run record
+``signoff-10``). The tables of clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -87,17 +88,17 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-9`` the
-worst difference over the 108 arcs was 0.02 ps (the table rounds to 0.1 ps),
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-10`` the
+worst difference over the 108 arcs was 0.01 ps (the table rounds to 0.1 ps),
 for example:
 
 ====== ================ ======================= ========== ==========
 Corner Port             Arc                     Block (ps) Model (ps)
 ====== ================ ======================= ========== ==========
-ss     ``cmd0_valid``   setup                   -246.6     -246.6
-ss     ``cmd0_valid``   hold                    304.5      304.5
-ss     ``vrd0_valid``   clock to output, rise   639.6      639.7
-ff     ``vrd0_valid``   clock to output, rise   364.4      364.4
+ss     ``cmd0_valid``   setup                   -244.6     -244.6
+ss     ``cmd0_valid``   hold                    301.9      301.9
+ss     ``vrd0_valid``   clock to output, rise   634.8      634.8
+ff     ``vrd0_valid``   clock to output, rise   361.6      361.6
 ====== ================ ======================= ========== ==========
 
 Clock insertion
@@ -105,37 +106,37 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` in ``signoff-9``. The table counts the flops. The tree
-clocks each SRAM's clock pin about 60 ps ahead of its bank's pipeline flops
-at SS by design, which gives the SRAM inputs hold and the read data time.
-Measured by ``make check-clocks`` in ``signoff-9``, the SRAM clock pins see
-``core_clk`` at 409 to 425 ps and the flops at 424 to 505 ps, so its spread
-over every sink is 95.5 ps at SS, over the 80 ps that the requirements
-allow. Group 2's two latest flops (BIST flops of bank 6, 505 ps) hang behind
-a clock-slew buffer of the ECO, 11 ps after the next; without them group 2
-spreads 70 ps, and with them 81.2 ps in shift, over the 80 ps allowed.
+from ``make views`` in ``signoff-10``. The table counts the flops. The tree
+clocks each SRAM's clock pin about 45 ps ahead of its bank's pipeline flops
+at SS by design (on the mean), which gives the SRAM inputs hold and the read
+data time. Measured by ``make check-clocks`` in ``signoff-10``, the SRAM
+clock pins see ``core_clk`` at 398 to 425 ps and the flops at 410 to 486 ps,
+so its spread over every sink is 87.3 ps at SS, over the 80 ps that the
+requirements allow; the flops alone spread 75.6 ps. The shift groups spread
+37.4, 56.8, 72.8 and 37.1 ps at SS.
 
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 Clock    Mode    Group SS min SS mean SS max TT min TT mean TT max FF min FF mean FF max
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
-core_clk func    0        429     446    465    321     335    351    260     272    287
-core_clk func    1        424     454    482    319     339    361    258     273    291
-core_clk func    2        418     456    499    319     343    381    259     279    313
-core_clk func    3        420     441    457    317     332    343    258     269    278
-ring_clk func    ring     209     216    251    165     170    198    138     142    166
-scan_clk shift   0        336     353    372    252     265    282    204     215    230
-scan_clk shift   1       1358    1388   1415    922     942    964    683     698    715
-scan_clk shift   2       2375    2413   2456   1595    1619   1657   1166    1185   1220
-scan_clk shift   3       3317    3338   3354   2202    2217   2228   1596    1607   1616
-scan_clk shift   ring    1345    1352   1387    900     905    933    656     661    684
-scan_clk capture 0        336     353    372    252     265    282    204     215    230
-scan_clk capture 1        373     403    430    278     298    320    223     238    255
-scan_clk capture 2        400     439    481    304     328    366    245     265    299
-scan_clk capture 3        358     380    396    269     284    295    217     229    238
-scan_clk capture ring     360     367    402    256     261    289    196     201    224
+core_clk func    0        428     444    465    320     333    350    258     270    285
+core_clk func    1        423     453    480    319     338    360    258     273    290
+core_clk func    2        404     452    477    307     338    355    251     273    287
+core_clk func    3        425     443    462    320     334    347    260     271    282
+ring_clk func    ring     242     248    282    194     199    226    164     168    191
+scan_clk shift   0        335     351    372    250     263    280    202     213    228
+scan_clk shift   1       1359    1389   1415    923     942    964    683     698    715
+scan_clk shift   2       2363    2411   2436   1583    1615   1632   1158    1181   1194
+scan_clk shift   3       3323    3341   3360   2206    2219   2233   1598    1609   1620
+scan_clk shift   ring    1348    1354   1389    902     907    934    657     661    684
+scan_clk capture 0        335     351    372    250     263    280    202     213    228
+scan_clk capture 1        372     402    429    278     297    319    223     237    255
+scan_clk capture 2        388     435    460    292     323    340    237     260    273
+scan_clk capture 3        365     382    402    273     286    300    219     231    242
+scan_clk capture ring     362     368    402    257     261    288    196     201    223
 ======== ======= ===== ====== ======= ====== ====== ======= ====== ====== ======= ======
 
-The spread of ``core_clk`` over the flops of all four groups is 81 ps at SS.
+The spread of ``core_clk`` over the flops of all four groups is 76 ps at SS
+in this table.
 ``scripts/check_clocks.tcl`` measures the same trees with the ``BUFx4``
 driver of the mode constraints on the clock port, which adds about 10 ps to
 every SS arrival.
@@ -152,9 +153,9 @@ from one group to the next, from the same run, are:
 ====== ====================== ====================== ======================
 Corner Group 0 to 1 (ps)      Group 1 to 2 (ps)      Group 2 to 3 (ps)
 ====== ====================== ====================== ======================
-SS     1035                   1026                   924
-TT     676                    677                    598
-FF     482                    487                    422
+SS     1038                   1022                   930
+TT     679                    672                    605
+FF     485                    483                    428
 ====== ====================== ====================== ======================
 
 The delay line is made of kit cells, so its taps are 1.0 ns apart at SS
@@ -166,7 +167,7 @@ the check of the views holds the SS offsets to 1000 +- 100 ps.
 Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
 group, and the chain file lists every flop in order. The check of the views
 requires sixteen chains whose ports exist in the netlist, whose lengths add up
-to the 9,633 scan flops of ``signoff-9``, and whose every flop sits in the clock
+to the 9,633 scan flops of ``signoff-10``, and whose every flop sits in the clock
 tree of its chain's group. The chains pass through ``SDFH`` flops, which have
 only an inverted output, so a bit is inverted once for every flop that it
 passes. The tester computes the polarity of each position from the chain
@@ -203,28 +204,28 @@ of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
 The top connects to the block's VDD and VSS pins on M9 under those pads. The
 analysis takes the array at its worst alignment to the block, found by the
 power grid stage, so the figures hold for any offset of a 50 um checkerboard.
-For ``signoff-9`` that worst case put the array at 40, 40 um from the block's
+For ``signoff-10`` that worst case put the array at 40, 40 um from the block's
 origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 ``ir/`` of the views). A sparser array, or one that puts a single rail's
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-9`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-10`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS
 =================================== ========== ==========
-sign-off's workload, 98.61 mW       2.09%      2.11%
-1.25 times the functional peak      2.07%      1.98%
-shift, every flop toggling          0.61%      0.56%
+sign-off's workload, 98.56 mW       2.08%      2.11%
+1.25 times the functional peak      2.05%      1.98%
+shift, every flop toggling          0.61%      0.57%
 =================================== ========== ==========
 
 The first row is sign-off's ``ir``, the others the project's own check
 (``make ir-final``), which takes the powers from the measured activity of
 the workload run and of the full-toggle shift pattern, each case against
 the solver's zero-load solve in the same session. At 100 mW the own check
-reads 1.94% and 1.94%, 0.15 and 0.17 points under sign-off's figures at
-98.61 mW; the
+reads 1.93% and 1.94%, 0.15 and 0.17 points under sign-off's figures at
+98.56 mW; the
 top should budget with the larger of the two.
 The maps of both modes and both rails go into ``ir/`` of the views.
 
@@ -289,10 +290,10 @@ Open points
 The capture constraints bound ``scan_en`` at ``u_select_inv/A`` of each
 shift mux. Reading them, the timer warns that these pins are no valid
 endpoints (STA-1551), and still times the bound there as internal path
-endpoints: sign-off reports them with 4,474.9 to 4,476.1 ps of slack in capture at SS (``signoff-9``). The selects themselves, the AO22's A2 and B2,
+endpoints: sign-off reports them with 4,075.4 to 4,075.6 ps of slack in capture at SS (``signoff-10``). The selects themselves, the AO22's A2 and B2,
 sit behind the constants that keep the muxes on ``scan_clk``, so ``make
 check-clocks`` measures the latest ``scan_en`` arrival at each B2 and at
-each inverter input with the tap inputs held low instead (2,123.1 to 2,124.4 ps against the 6,600 ps of the bound in ``signoff-9``).
+each inverter input with the tap inputs held low instead (2,523.1 to 2,523.3 ps against the 6,600 ps of the bound in ``signoff-10``).
 The shift and capture constraints hold the clock gates' SE pins at 0 on
 the pins (all 121 in shift, the eight BIST bank gates in capture), and
 the timer warns that each such pin's value differs from the one propagated

@@ -49,6 +49,8 @@ signoff-8      84f70c6 sign-off     +10.1    0        +6.5       0        0     
 signoff-9      2ab5c23 sign-off     +12.4    0        +4.1       0        0     8,571      57,835
 eco-order-1    (text)  ECO pass     n/a      n/a      n/a        n/a      n/a   n/a        n/a
 eco-order-2    c7b3b7e ECO, finish  +12.3    0        +4.1       n/a      0     8,571      57,837
+scan-tree-1    (text)  placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-10     de8e0c4 sign-off     +4.3     0        +5.4       0        0     8,476      57,649
 ============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -134,3 +136,15 @@ eco-order-1 runs the ECO's func pass with its slew buffers placed before
 its skew trim on signoff-9's routed database, without the route. eco-order-2
 runs that ECO stage through its route and the finish on signoff-9's route;
 its timing is the flow's own, and only the own clock and cell checks ran.
+
+scan-tree-1 tried the placement stage's ``scan_en`` tree on signoff-9's
+placed database before it was committed (rebuilds of the tree with
+``repair_design`` under a fanout bound or with gain buffering, and the
+clustered tree at leaf groups of 32 and 40; the figures are in the commit
+message of f0bb9eb). signoff-10 is the layout with that tree from an empty
+build folder (``make signoff`` started at f0bb9eb, the slew stage and what
+follows run again at de8e0c4 on the same folder; the record says why):
+SIGNOFF FAIL on ``goals`` alone, whose one failing item was the pending
+row of the cell-area goal that the block now meets. signoff-10b is
+``signoff run`` on the same build with that row removed.
+

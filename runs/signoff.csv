@@ -23,17 +23,17 @@ fre,bench_starvation_wait_cycles,36
 fre,bench_stream_gap_cycles,1
 fre,bench_throughput_milli,3115
 fre,bench_verdicts,15622
-fre,cell_area_um2,8570.69
+fre,cell_area_um2,8475.81
 fre,core_area_um2,37506.5
 fre,die_area_um2,38359.9
 fre,die_aspect,1.40033
 fre,excepted_endpoints,5721
 fre,exceptions,22
-fre,hold_slack_ns,0.004107
+fre,hold_slack_ns,0.005421
 fre,max_delays_ns,7.6
 fre,period_ns,1
-fre,power_mw,98.6123
-fre,setup_slack_ns,0.012352
+fre,power_mw,98.5612
+fre,setup_slack_ns,0.004285
 fre,synth_cells,53191
 fre,timed_endpoints,92573
-fre,wire_length_um,511227
+fre,wire_length_um,506402

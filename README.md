@@ -10,27 +10,35 @@ every flop is on one of sixteen scan chains in four staggered shift-clock
 groups. The block is one flat level, `fre`, in ASAP7 at 1.0 GHz at the SS
 corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
-![Routed fre without its supply nets](runs/signoff-9/final_signal.png)
+![Routed fre without its supply nets](runs/signoff-10/final_signal.png)
 
-The picture is the routed block of run `signoff-9` after its ECO, at the
+The picture is the routed block of run `signoff-10` after its ECO, at the
 fixed outline (231.768 x 165.510 um) with the supply nets hidden: the row of
 eight SRAMs across the middle with the M4 and M5 wiring of the channels
 between the macro pairs, the cell bands north and south of the row, the
 command pins on the west edge, the verdict pins on the east, the ring on the
 north and the scan ports on the south. The clock nets alone are in
-`runs/signoff-9/final_clock.png`; release 1.0's pictures are in
+`runs/signoff-10/final_clock.png`; release 1.0's pictures are in
 `runs/signoff-5/` and release 1.1's in `runs/signoff-6/`.
 
-The current layout is `signoff-9`: the verdict crossbar mend (below) laid
-out from an empty build folder at commit 2ab5c23 on 12 threads, with
-release 1.1's flow, by one build and its `make signoff`. Its sign-off:
-SIGNOFF OPEN, 28 checks passed, open: `goals` (`record` wrote the run's
-figures to `runs/signoff.csv`). The block meets every timing, electrical,
-layout and function check in every mode and corner; it misses release
-1.1's cell-area goal (8,570.7 um2 against 8,500), the core-clock skew over
-every sink (95.5 ps at SS against 80) and the skew of shift group 2 (81.2
-ps against 80), all listed in `signoff/pending`. Release 1.0 (commit
-9f7e787, `signoff-5`, SIGNOFF PASS) stays the signed-off release.
+The current layout is `signoff-10`: the verdict crossbar mend (below) with
+the placement stage's clustered `scan_en` tree, laid out from an empty build
+folder on 12 threads by `make signoff` started at commit f0bb9eb. Two
+commits changed only the slew stage while it ran (ffd61f5, a setup guard,
+before that stage had run; de8e0c4, the renaming of nets that bore a cell's
+name, after the first netlist failed to read), and `make signoff` ran again
+at de8e0c4 on the same folder, which redid the slew stage, the finish, the
+sign-off and the own checks only (`runs/signoff-10/record.rst`). Its
+sign-off: SIGNOFF FAIL, 28 checks passed, failed: `goals`, on one item
+alone: the pending list still held the cell-area row, and the block now
+meets that goal (8,475.8 um2 against 8,500), so the command asked for the
+row to be removed. Every figure of the goals check passed. With the row
+removed, `signoff run` ran again on the same build (`signoff-10b`); the
+run record gives its verdict. The block meets every timing, electrical, layout and
+function check in every mode and corner and both release 1.1 goals; it
+misses the core-clock skew over every sink (87.3 ps at SS against 80),
+listed in `signoff/pending`. Release 1.0 (commit 9f7e787, `signoff-5`,
+SIGNOFF PASS) stays the signed-off release.
 
 ## Release 1.0
 
@@ -60,7 +68,7 @@ Release 1.1 was built (`signoff-6`, from an empty build folder at
 signed off: `signoff-7` failed `record` alone, on one figure that the
 re-recording of `runs/signoff.csv` had left out. Its flow carries on,
 unchanged but for the items below, in the build of the verdict crossbar
-mend (`signoff-8`, `signoff-9`).
+mend (`signoff-8`, `signoff-9`, `signoff-10`).
 
 | Change | Result | Run |
 |---|---|---|
@@ -112,18 +120,20 @@ measure the core-clock skew over every sink, the SRAM clock pins included.
 | Item | Result | Run |
 |---|---|---|
 | Bench test `verdict_hold` (the backpressure run starts with it; the bench may hold twelve runs) | fails on the former crossbar at queue depths 4, 6 and 8 (no verdict for context 1308 on link 0 while link 3 withheld its credits with context 1980 waiting), passes on the mended one; every bench run passes at depths 6 and 8, and at depth 4 all but the workload run, whose 3,000 throughput check fails at 2,915 before and after the mend, as the specification's depth-4 figure (2.92) says | `verdict-hold-1` |
-| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-9` |
+| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-10` |
 | Crossbar area at synthesis | 1,044.0 to 1,250.7 um2 (six row comparators a bank, the entries' age and same-context relations) | `verdict-hold-1` |
-| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-9` |
-| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,474.9 to 4,476.1 ps in capture at SS; `make check-clocks`: latest arrival 2,123.1 to 2,124.4 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-9` |
-| Core-clock skew over every sink | 95.5 ps at SS over the flops and the eight SRAM clock pins (SRAMs 409.1 to 424.5 ps, flops 423.5 to 504.6 ps): missed, listed in `signoff/pending`; the flops alone 81.2 ps (49.4 ps in `signoff-8`) | `signoff-9` |
-| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins | `signoff-8`, `signoff-9` |
+| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-9`, `signoff-10` |
+| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,075.4 to 4,075.6 ps in capture at SS; `make check-clocks`: latest arrival 2,523.1 to 2,523.3 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-10` |
+| Core-clock skew over every sink | 87.3 ps at SS over the flops and the eight SRAM clock pins (SRAMs 398.4 to 424.5 ps, flops 410.2 to 485.7 ps): missed, listed in `signoff/pending`; the flops alone 75.6 ps (95.5 and 81.2 ps in `signoff-9`) | `signoff-10` |
+| Shift group 2 skew | 72.8 ps at SS (81.2 ps in `signoff-9`): the ECO's func pass places its clock-slew buffers before its skew trim, which then moves them up their branch like the clock stage's | `eco-order-2`, `signoff-10` |
+| Cell area | 8,475.8 um2 against release 1.1's goal of 8,500 (8,570.7 in `signoff-9`): the placement stage takes out the 392 BUFx16f that the placer's slew repair had strung in chains along `scan_en` and builds a clustered tree (at most 40 loads a BUFx4f, then 12 and 8): 268 BUFx4f and the few larger buffers that `repair_design` puts at its top; cell area at placement 8,028.8 to 7,935.8 um2 against `signoff-9`'s; on `signoff-9`'s placed database, with estimated wires, the tree took `scan_en` to the enables in 0.54 ns after the input delay, against 1.5 ns (`scan-tree-1`) | `scan-tree-1`, `signoff-10` |
+| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins; the slew stage guards setup at SS (cells on paths under 3 ps to the next faster flavour; none needed in `signoff-10`, which came out of the ECO route at +3.2 ps) and renames nets that bear a cell's name, then extracts the database again | `signoff-8`, `signoff-9`, `signoff-10` |
 
-`signoff-9` is the build from an empty folder at the committed crossbar
+`signoff-10` is the build from an empty folder at the committed crossbar
 text (745ee4d, which spells the logic of 84f70c6 with constant indices for
-Icarus Verilog; `xbar-equiv-1` proves the two equivalent), and
-`runs/signoff.csv` holds its figures. `signoff-8`, synthesized from the
-84f70c6 text, is kept as a record.
+Icarus Verilog; `xbar-equiv-1` proves the two equivalent) with the flow of
+de8e0c4, and `runs/signoff.csv` holds its figures. `signoff-8` and
+`signoff-9` are kept as records.
 
 ## RTL freeze
 
@@ -135,41 +145,42 @@ failing test, written in its commit.
 
 ## Targets and results
 
-Figures of the routed block come from `signoff-9` (the layout of the
-verdict crossbar mend from an empty build folder at 2ab5c23, with its
-sign-off and own checks), unless the row names another run. Release 1.0's figures are in
+Figures of the routed block come from `signoff-10` (the layout of the
+verdict crossbar mend with the `scan_en` tree from an empty build folder,
+with its sign-off and own checks at de8e0c4), unless the row names another
+run. Release 1.0's figures are in
 `runs/signoff-5/record.rst` and release 1.1's in
 `runs/signoff-7/record.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-9` (bench `+test=workload +seed=1`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-9` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-9` |
-| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-9` (bench `+test=backpressure +seed=4`) |
-| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +12.4 ps (func, SS) | `signoff-9` |
-| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +4.1 ps at FF in every mode, +19.4 ps at SS | `signoff-9` |
-| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,474.9 to 4,476.1 ps in capture at SS; `make check-clocks`: latest arrival 2,123.1 to 2,124.4 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-9` |
-| Clock-pin slew at TT | 60 ps | 46.6 ps | `signoff-9` |
-| Data slew at SS | 320 ps (Liberty) | met; worst 295.7 ps | `signoff-9` |
-| Core-clock skew at SS, every sink | 80 ps | 95.5 ps at SS over the flops and the eight SRAM clock pins (SRAMs 409.1 to 424.5 ps, flops 423.5 to 504.6 ps): missed, listed in `signoff/pending`; the flops alone 81.2 ps, 70.0 ps without the two flops of the group 2 miss below | `signoff-9` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 36.5, 57.7, 81.2, 37.5 ps: group 2 missed by 1.2 ps, listed in `signoff/pending` (two BIST flops of bank 6 behind a clock-slew buffer of the ECO, 504.6 ps against 493.5 ps for the next; the flow now places those buffers before its skew trim: 70.1 ps in `eco-order-2`, not signed off) | `signoff-9` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 1035.3, 1025.8, 924.2 ps; ring flops -36.0 ps from group 1 | `signoff-9` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 3.35% | `signoff-9` (`make check-cells`) |
-| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.13% (3,128 hold buffers, the shift pass's five delay cells among them; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-9` (`make check-cells`) |
-| Cell area | release 1.1 goal at most 8,500 um2 | 8,570.7 um2: missed, listed in `signoff/pending` (8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-9` |
-| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.61 mW | `signoff-9` |
-| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.3%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-9` |
-| Static IR drop, sign-off workload | 3% per rail | 2.09% VDD, 2.11% VSS at 98.61 mW | `signoff-9` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 2.07% VDD, 1.98% VSS (own check, measured activity) | `signoff-9` (`make ir-final`) |
-| Static IR drop, shift | 3% per rail | 0.61% VDD, 0.56% VSS (own check, all chains toggling) | `signoff-9` (`make ir-final`) |
-| DRC, LVS, routing | clean | 0 judged markers (70,321 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-9` |
-| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-9` |
-| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-9` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-9` (`make reset-sim`, `make reset-sim-final`) |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-9` |
-| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-9` |
-| Cells | about 51,000 placed | 53,191 synthesized; 57,835 routed after the ECO | `signoff-9` |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-10` (bench `+test=workload +seed=1`) |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-10` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-10` |
+| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-10` (bench `+test=backpressure +seed=4`) |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +4.3 ps (func, SS) | `signoff-10` |
+| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +5.4 ps (capture, FF), +7.0 ps at FF in func, mbist and shift, +24.7 ps at SS | `signoff-10` |
+| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,075.4 to 4,075.6 ps in capture at SS; `make check-clocks`: latest arrival 2,523.1 to 2,523.3 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-10` |
+| Clock-pin slew at TT | 60 ps | 54.2 ps | `signoff-10` |
+| Data slew at SS | 320 ps (Liberty) | met; worst 293.4 ps | `signoff-10` |
+| Core-clock skew at SS, every sink | 80 ps | 87.3 ps at SS over the flops and the eight SRAM clock pins (SRAMs 398.4 to 424.5 ps, flops 410.2 to 485.7 ps): missed, listed in `signoff/pending`; the flops alone 75.6 ps | `signoff-10` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 37.4, 56.8, 72.8, 37.1 ps | `signoff-10` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1038.3, 1022.3, 930.0 ps; ring flops -33.7 ps from group 1 | `signoff-10` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 2.94% | `signoff-10` (`make check-cells`) |
+| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.10% (3,054 hold buffers; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-10` (`make check-cells`) |
+| Cell area | release 1.1 goal at most 8,500 um2 | 8,475.8 um2 (8,570.7 in `signoff-9`, 8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-10` |
+| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.56 mW | `signoff-10` |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.0%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-10` |
+| Static IR drop, sign-off workload | 3% per rail | 2.08% VDD, 2.11% VSS at 98.56 mW | `signoff-10` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 2.05% VDD, 1.98% VSS (own check, measured activity) | `signoff-10` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 0.61% VDD, 0.57% VSS (own check, all chains toggling) | `signoff-10` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (70,223 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-10` |
+| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-10` |
+| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-10` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-10` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-10` |
+| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-10` |
+| Cells | about 51,000 placed | 53,191 synthesized; 57,649 routed after the ECO | `signoff-10` |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -193,22 +204,18 @@ bad input (`make reset-sim-fault`, `reset-sim-final-fault`,
 the scan simulation). Setup and hold are met in every mode and corner, with every flop
 timed in shift and capture, and so are slew, the shift-group skews and
 offsets, the grid, both drop analyses in both modes, routing, DRC, LVS and
-the outline (`signoff-9`), but for the skew of shift group 2 (below). The ECO stage repairs hold in capture and shift
+the outline, and both release 1.1 goals (`signoff-10`). The ECO stage repairs hold in capture and shift
 from the input ports, buffers a long data net that the earlier repairs
 missed, and moves the clock stage's leaf-slew buffers up their branches.
 
-Open, all in `signoff/pending` (`signoff-9`): release 1.1's cell-area goal
-(8,570.7 um2 against 8,500); the core-clock skew over every sink (95.5 ps
-at SS against 80; the flops alone 81.2 ps); the skew of shift group 2
-(81.2 ps against 80). Two BIST flops of bank 6 hang behind a clock-slew
-buffer that the ECO's func pass placed after its skew trim, so the trim
-never saw them: 504.6 ps against 493.5 ps for the next flop of the group,
-70.0 ps of skew without them. The ECO stage now places its slew buffers
-before the trim, which moves them up their branch like the clock stage's;
-on `signoff-9`'s route the ECO stage with that order, routed and
-finished, gives 70.1 ps in group 2 and 84.4 ps over every core-clock sink
-(`eco-order-2`, own clock and cell checks only; that database is not
-signed off).
+Open: the core-clock skew over every sink, 87.3 ps at SS against 80 (the
+flops alone 75.6 ps), in `signoff/pending` (`signoff-10`). Not done: the
+issue's one `make signoff` from an empty build folder that gives SIGNOFF
+PASS. `signoff-10`'s own sign-off failed `goals` on the stale pending row
+alone, and its build ran its slew stage and what follows twice, the second
+time after two commits to the slew stage (see its record), so it is no
+single build from empty at one commit. The throughput with every core
+returning its verdict credits two cycles late was not measured.
 
 Known weaknesses:
 
@@ -233,7 +240,7 @@ Known weaknesses:
 - The capture constraints bound `scan_en` at the input of each shift mux's
   select inverter. The timer warns on reading them that these pins are no
   valid endpoints (STA-1551) and still times the bound there as internal
-  path endpoints (`signoff-9`). The selects themselves sit behind the
+  path endpoints (`signoff-10`). The selects themselves sit behind the
   constants that keep the shift muxes on `scan_clk`, so `make
   check-clocks` measures the B2 selects and the inverter inputs with the
   tap inputs held low instead; the inverter's own delay is in neither.
@@ -255,14 +262,25 @@ Known weaknesses:
   `signoff-6` it left one hold buffer at 327 ps against 320 ps; the slew
   stage after the ECO route catches such pins (`signoff-7`), but the swap
   itself does not take them back.
-- The clock stage clocks each SRAM's clock pin about 60 ps ahead of its
-  bank's pipeline flops at SS by design, for the hold of the SRAM inputs
-  and the read data's time into UPDATE, so the core-clock skew over every
-  sink, SRAM clock pins included, misses 80 ps (95.5 ps at SS against 80 in
+- The clock stage clocks each SRAM's clock pin about 45 to 60 ps ahead of
+  its bank's pipeline flops at SS by design, for the hold of the SRAM
+  inputs and the read data's time into UPDATE, so the core-clock skew over
+  every sink, SRAM clock pins included, misses 80 ps (87.3 ps at SS against
+  80 in `signoff-10`, where the flops alone spread 75.6 ps; 95.5 ps in
   `signoff-9`; 98.4 ps in `signoff-8`, where the flops alone spread 49.4
-  ps). A smaller
-  lead costs hold buffers at the SRAM inputs and read time; it has not been
-  tried.
+  ps). A smaller lead costs hold buffers at the SRAM inputs and read time;
+  it has not been tried.
+- The placement stage's `scan_en` tree names each net after its buffer, and
+  only the slew stage renames them (`_net`) before the netlist is written;
+  the names should differ from the start, which changes the placement stage
+  and so waits for the next layout from synthesis. The tree is built by
+  the flow's own clustering, not by the clock tree builder, and its
+  arrivals are not balanced: the enables see `scan_en` between the hold
+  and setup bounds of capture, with hold at least +24.7 ps at SS and +5.4
+  ps at FF over every endpoint in `signoff-10`.
+- The ECO route needed three attempts in `signoff-10` (DRT-1231 on a
+  different SI pin in each of the first two), where it had needed two in
+  every earlier build; the script allows four.
 - The crossing check takes the reset pins in shift and capture on the
   reason of their entry alone (scheme `other`, not verified): there the
   tester drives them as timed inputs and each synchronizer's first stage
@@ -278,10 +296,10 @@ Known weaknesses:
   activity to the powers that the check sets (`ir-floor-1`). That rests on
   the solve being linear, which the check tests on every run with a case at
   half power (within 0.001 mV on `signoff-5`, `signoff-7`,
-  `signoff-8` and `signoff-9`). At 100 mW the own check reads 1.94% VDD and
-  1.94% VSS where sign-off's `ir` reads 2.09% and 2.11% at 98.61 mW
-  (`signoff-9`; 1.88/1.95 against 2.11/2.07 in `signoff-8`); the gap of 0.1
-  to 0.25 points is not explained. The power
+  `signoff-8`, `signoff-9` and `signoff-10`). At 100 mW the own check reads
+  1.93% VDD and 1.94% VSS where sign-off's `ir` reads 2.08% and 2.11% at
+  98.56 mW (`signoff-10`; 1.94/1.94 against 2.09/2.11 in `signoff-9`); the
+  gap of 0.1 to 0.25 points is not explained. The power
   that the check loads was compared by part with sign-off's (`power-1`,
   each part within 6%); the solvers' feeds and the macros' power placement
   were not. The activity comes from a
@@ -311,9 +329,9 @@ numpy and scipy, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan and placement into `build/fre/` |
+| `make place` | synthesis, floorplan, power grid, scan, placement and the clustered `scan_en` tree into `build/fre/` |
 | `make cts`, `make route` | clock trees, the scan re-stitch by clock leaf and repair, then global, antenna and detailed routing (`ROUTE_STOP=global` stops before detailed routing, `ROUTE_FROM=detail` starts there) |
-| `make eco`, `make eco-slew`, `make finish` | repair on the routed database in func, capture and shift, the threshold swap on slack, and the detailed route in fresh sessions; the slew stage (drivers of pins over 304 ps at SS to a faster flavour, no wire change); then fill, netlist, DEF, GDS and pictures |
+| `make eco`, `make eco-slew`, `make finish` | repair on the routed database in func, capture and shift, the threshold swap on slack, and the detailed route in fresh sessions; the slew stage (drivers of pins over 304 ps at SS, then the cells of paths under 3 ps of setup at SS, to a faster flavour, no wire change; nets that bear a cell's name renamed and the database extracted again into `6_eco_slew.spef`); then fill, netlist, DEF, GDS and pictures |
 | `make signoff` | every stage, the views, the project's checks and `signoff run` in every mode and corner |
 | `make views` | LEF abstract, netlist, SPEF, SDC by mode, Liberty per corner and the scan chain and group file into `build/fre/views/` |
 | `make check-clocks`, `make check-cells` | skew and shift offsets at SS; SLVT share, hold buffers, utilization and aspect |
