@@ -209,12 +209,12 @@ from the input ports, buffers a long data net that the earlier repairs
 missed, and moves the clock stage's leaf-slew buffers up their branches.
 
 Open: the core-clock skew over every sink, 87.3 ps at SS against 80 (the
-flops alone 75.6 ps), in `signoff/pending` (`signoff-10`). Not done: the
-issue's one `make signoff` from an empty build folder that gives SIGNOFF
+flops alone 75.6 ps), in `signoff/pending` (`signoff-10`). Not done: one
+`make signoff` from an empty build folder at one commit that gives SIGNOFF
 PASS. `signoff-10`'s own sign-off failed `goals` on the stale pending row
 alone, and its build ran its slew stage and what follows twice, the second
-time after two commits to the slew stage (see its record), so it is no
-single build from empty at one commit. The throughput with every core
+time at de8e0c4 (see its record), so it is no single build from empty at
+one commit. The throughput with every core
 returning its verdict credits two cycles late was not measured.
 
 Known weaknesses:
