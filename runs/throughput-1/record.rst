@@ -40,3 +40,6 @@ traced in the waveforms. The 3.0 commands a cycle that the specification
 asks for (with prompt returns) are met.
 
 Not run: other queue depths, and credit returns that differ between cores.
+
+Bad input: with ``XBAR=/nonexistent.sv`` the script stops with
+``throughput_late: FAIL, build`` and exit status 1.
