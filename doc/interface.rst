@@ -215,6 +215,9 @@ link, except a later verdict of its own context. Its entry in the bank's
 east buffer stays taken, though, and the links share each bank's east buffer
 and queue, so a core that keeps sending while it returns verdict credits late
 can fill them, and the other links' commands for those banks then wait too.
+With every core returning each verdict credit two cycles after its verdict,
+the block sustains about 2.8 commands a cycle over uniformly spread contexts
+(three cycles after: about 2.3; run throughput-1 of the project's records).
 
 Inside a bank a command waits while an older command for its context is still
 queued, and while its context is being written back. A command that is

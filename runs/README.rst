@@ -51,6 +51,7 @@ eco-order-1    (text)  ECO pass     n/a      n/a      n/a        n/a      n/a   
 eco-order-2    c7b3b7e ECO, finish  +12.3    0        +4.1       n/a      0     8,571      57,837
 scan-tree-1    (text)  placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
 signoff-10     de8e0c4 sign-off     +4.3     0        +5.4       0        0     8,476      57,649
+throughput-1   a0830bc RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
 ============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -147,4 +148,8 @@ follows run again at de8e0c4 on the same folder; the record says why):
 SIGNOFF FAIL on ``goals`` alone, whose one failing item was the pending
 row of the cell-area goal that the block now meets. signoff-10b is
 ``signoff run`` on the same build with that row removed.
+
+throughput-1 measures the bench's workload throughput at queue depth 6 with
+every core returning its verdict credits one, two or three cycles after
+each verdict, on the mended crossbar and on release 1.1's.
 

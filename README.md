@@ -155,6 +155,7 @@ run. Release 1.0's figures are in
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-10` (bench `+test=workload +seed=1`) |
+| Throughput, every core returning each verdict credit two (three) cycles after its verdict | none stated | 2,816 to 2,845 (2,324 to 2,375) per 1000 cycles, seeds 1 to 3; the former crossbar 2,686 to 2,734 (2,162 to 2,216) | `throughput-1` (`scripts/throughput_late.sh`) |
 | Command-to-verdict latency | at most 12 cycles | 9 | `signoff-10` (bench `+test=latency +seed=2`) |
 | Latency spread over banks | 0 | 0 | `signoff-10` |
 | A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-10` (bench `+test=backpressure +seed=4`) |
@@ -214,8 +215,7 @@ flops alone 75.6 ps), in `signoff/pending` (`signoff-10`). Not done: one
 PASS. `signoff-10`'s own sign-off failed `goals` on the stale pending row
 alone, and its build ran its slew stage and what follows twice, the second
 time at de8e0c4 (see its record), so it is no single build from empty at
-one commit. The throughput with every core
-returning its verdict credits two cycles late was not measured.
+one commit.
 
 Known weaknesses:
 
@@ -244,6 +244,14 @@ Known weaknesses:
   constants that keep the shift muxes on `scan_clk`, so `make
   check-clocks` measures the B2 selects and the inverter inputs with the
   tap inputs held low instead; the inverter's own delay is in neither.
+- With every core returning its verdict credits two cycles late the
+  mended crossbar sustains 2.82 to 2.85 commands a cycle (three cycles
+  late: 2.32 to 2.38), under the 3.02 and 2.47 that the defect report gives
+  for the scheme it proposes, in which each link takes its own oldest
+  eligible entry from each bank's buffer. The committed crossbar has each
+  bank offer one entry, and a bank whose offer its link does not take pops
+  nothing that cycle (`throughput-1`; the cause was reasoned from the
+  crossbar's text, not traced).
 - At queue depth 4 the workload run's throughput check fails (2,915 per
   1,000 cycles against the 3,000 required at depth 6), before and after the
   crossbar mend (`verdict-hold-1`).
