@@ -6,9 +6,11 @@ core cluster, between their neighbours in the cluster row. The ports and the
 protocols are given in the Cicely-FRE interface document.
 
 Unless a figure says otherwise, it comes from the database of run
-``signoff-10``, built from an empty build folder with the mended verdict
-crossbar and the placement stage's clustered ``scan_en`` tree (run record
-``signoff-10``). The tables of clock arrivals and
+``signoff-11``, built by one ``make signoff`` from an empty build folder
+at one commit, with the mended verdict crossbar and the placement stage's
+clustered ``scan_en`` tree (run record ``signoff-11``; its figures equal
+those of ``signoff-10``, the same flow built in two passes). The tables of
+clock arrivals and
 model arcs are written by ``make views`` into ``reports/views_tables.rst`` of
 the build folder, so they can be pasted in again from the final run.
 
@@ -88,7 +90,7 @@ setup uncertainty, the latest arrival and the worst setup slack from the
 port. Its hold constraint is the earliest arrival less the hold slack and
 the hold uncertainty. Each is held against the worse of the model's rise and
 fall values. An output's latest arrival is held against the model's table at
-4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-10`` the
+4 fF. Both sides are nominal, and the tolerance is 2 ps. In ``signoff-11`` the
 worst difference over the 108 arcs was 0.01 ps (the table rounds to 0.1 ps),
 for example:
 
@@ -106,10 +108,10 @@ Clock insertion
 
 The insertion delay of each clock port is the late rising arrival at the
 flops' clock pins, with nominal delays and a 20 ps slew at the port, in ps,
-from ``make views`` in ``signoff-10``. The table counts the flops. The tree
+from ``make views`` in ``signoff-11``. The table counts the flops. The tree
 clocks each SRAM's clock pin about 45 ps ahead of its bank's pipeline flops
 at SS by design (on the mean), which gives the SRAM inputs hold and the read
-data time. Measured by ``make check-clocks`` in ``signoff-10``, the SRAM
+data time. Measured by ``make check-clocks`` in ``signoff-11``, the SRAM
 clock pins see ``core_clk`` at 398 to 425 ps and the flops at 410 to 486 ps,
 so its spread over every sink is 87.3 ps at SS, over the 80 ps that the
 requirements allow; the flops alone spread 75.6 ps. The shift groups spread
@@ -167,7 +169,7 @@ the check of the views holds the SS offsets to 1000 +- 100 ps.
 Sixteen chains run from ``scan_in[c]`` to ``scan_out[c]``, four in each shift
 group, and the chain file lists every flop in order. The check of the views
 requires sixteen chains whose ports exist in the netlist, whose lengths add up
-to the 9,633 scan flops of ``signoff-10``, and whose every flop sits in the clock
+to the 9,633 scan flops of ``signoff-11``, and whose every flop sits in the clock
 tree of its chain's group. The chains pass through ``SDFH`` flops, which have
 only an inverted output, so a bit is inverted once for every flop that it
 passes. The tester computes the polarity of each position from the chain
@@ -204,13 +206,13 @@ of one rail are about 71 um apart, each bump a pad about 16 um wide on M9.
 The top connects to the block's VDD and VSS pins on M9 under those pads. The
 analysis takes the array at its worst alignment to the block, found by the
 power grid stage, so the figures hold for any offset of a 50 um checkerboard.
-For ``signoff-10`` that worst case put the array at 40, 40 um from the block's
+For ``signoff-11`` that worst case put the array at 40, 40 um from the block's
 origin, with six pads per rail (``signoff/fre.bumps.toml``, copied into
 ``ir/`` of the views). A sparser array, or one that puts a single rail's
 bumps over the macro row, needs a new drop analysis.
 
 The block's share of the static drop is 3% per rail (21 mV), and the top's
-own drop (package and top grid) adds to it. In ``signoff-10`` the block used:
+own drop (package and top grid) adds to it. In ``signoff-11`` the block used:
 
 =================================== ========== ==========
 Case                                VDD        VSS
@@ -290,10 +292,10 @@ Open points
 The capture constraints bound ``scan_en`` at ``u_select_inv/A`` of each
 shift mux. Reading them, the timer warns that these pins are no valid
 endpoints (STA-1551), and still times the bound there as internal path
-endpoints: sign-off reports them with 4,075.4 to 4,075.6 ps of slack in capture at SS (``signoff-10``). The selects themselves, the AO22's A2 and B2,
+endpoints: sign-off reports them with 4,075.4 to 4,075.6 ps of slack in capture at SS (``signoff-11``). The selects themselves, the AO22's A2 and B2,
 sit behind the constants that keep the muxes on ``scan_clk``, so ``make
 check-clocks`` measures the latest ``scan_en`` arrival at each B2 and at
-each inverter input with the tap inputs held low instead (2,523.1 to 2,523.3 ps against the 6,600 ps of the bound in ``signoff-10``).
+each inverter input with the tap inputs held low instead (2,523.1 to 2,523.3 ps against the 6,600 ps of the bound in ``signoff-11``).
 The shift and capture constraints hold the clock gates' SE pins at 0 on
 the pins (all 121 in shift, the eight BIST bank gates in capture), and
 the timer warns that each such pin's value differs from the one propagated

@@ -52,6 +52,7 @@ eco-order-2    c7b3b7e ECO, finish  +12.3    0        +4.1       n/a      0     
 scan-tree-1    (text)  placement    n/a      n/a      n/a        n/a      n/a   n/a        n/a
 signoff-10     de8e0c4 sign-off     +4.3     0        +5.4       0        0     8,476      57,649
 throughput-1   a0830bc RTL bench    n/a      n/a      n/a        n/a      n/a   n/a        n/a
+signoff-11     0950db4 sign-off     +4.3     0        +5.4       0        0     8,476      57,649
 ============== ======= ============ ======== ======== ========== ======== ===== ========== ===========
 
 Each run's record is ``runs/NAME/record.rst``. The sign-off rows give the
@@ -147,9 +148,15 @@ build folder (``make signoff`` started at f0bb9eb, the slew stage and what
 follows run again at de8e0c4 on the same folder; the record says why):
 SIGNOFF FAIL on ``goals`` alone, whose one failing item was the pending
 row of the cell-area goal that the block now meets. signoff-10b is
-``signoff run`` on the same build with that row removed.
+``signoff run`` on the same build with that row removed; it was ended by
+the session's stop and gave no verdict.
 
 throughput-1 measures the bench's workload throughput at queue depth 6 with
 every core returning its verdict credits one, two or three cycles after
 each verdict, on the mended crossbar and on release 1.1's.
 
+signoff-11 is one ``make signoff`` from an empty build folder at one
+commit (0950db4, whose RTL and flow are those of de8e0c4), on 12 threads:
+SIGNOFF PASS, 29 checks passed, with every figure equal to signoff-10's.
+The project's clock check fails on the core-clock skew over every sink,
+87.3 ps against 80, which ``signoff/pending`` lists.

@@ -12,33 +12,28 @@ corner, with about 51,000 placed cells and eight `fakeram_256x128` macros.
 
 ![Routed fre without its supply nets](runs/signoff-10/final_signal.png)
 
-The picture is the routed block of run `signoff-10` after its ECO, at the
-fixed outline (231.768 x 165.510 um) with the supply nets hidden: the row of
-eight SRAMs across the middle with the M4 and M5 wiring of the channels
-between the macro pairs, the cell bands north and south of the row, the
-command pins on the west edge, the verdict pins on the east, the ring on the
-north and the scan ports on the south. The clock nets alone are in
-`runs/signoff-10/final_clock.png`; release 1.0's pictures are in
-`runs/signoff-5/` and release 1.1's in `runs/signoff-6/`.
+The picture is the routed block of run `signoff-11` after its ECO (the
+finish stage's picture, byte for byte the one of `signoff-10`, in whose
+folder it lies), at the fixed outline (231.768 x 165.510 um) with the
+supply nets hidden: the row of eight SRAMs across the middle with the M4
+and M5 wiring of the channels between the macro pairs, the cell bands north
+and south of the row, the command pins on the west edge, the verdict pins
+on the east, the ring on the north and the scan ports on the south. The
+clock nets alone are in `runs/signoff-10/final_clock.png`; release 1.0's
+pictures are in `runs/signoff-5/` and release 1.1's in `runs/signoff-6/`.
 
-The current layout is `signoff-10`: the verdict crossbar mend (below) with
-the placement stage's clustered `scan_en` tree, laid out from an empty build
-folder on 12 threads by `make signoff` started at commit f0bb9eb. Two
-commits changed only the slew stage while it ran (ffd61f5, a setup guard,
-before that stage had run; de8e0c4, the renaming of nets that bore a cell's
-name, after the first netlist failed to read), and `make signoff` ran again
-at de8e0c4 on the same folder, which redid the slew stage, the finish, the
-sign-off and the own checks only (`runs/signoff-10/record.rst`). Its
-sign-off: SIGNOFF FAIL, 28 checks passed, failed: `goals`, on one item
-alone: the pending list still held the cell-area row, and the block now
-meets that goal (8,475.8 um2 against 8,500), so the command asked for the
-row to be removed. Every figure of the goals check passed. With the row
-removed, `signoff run` ran again on the same build (`signoff-10b`); the
-run record gives its verdict. The block meets every timing, electrical, layout and
-function check in every mode and corner and both release 1.1 goals; it
-misses the core-clock skew over every sink (87.3 ps at SS against 80),
-listed in `signoff/pending`. Release 1.0 (commit 9f7e787, `signoff-5`,
-SIGNOFF PASS) stays the signed-off release.
+The current layout is `signoff-11`: the verdict crossbar mend (below) with
+the placement stage's clustered `scan_en` tree, laid out from an empty
+build folder by one `make signoff THREADS=12` at commit 0950db4, with
+nothing changed while it ran (`runs/signoff-11/record.rst`). Its sign-off:
+SIGNOFF PASS, 29 checks passed. The block meets every timing, electrical,
+layout and function check in every mode and corner and both release 1.1
+goals; it misses the core-clock skew over every sink (87.3 ps at SS
+against 80), which the project's clock check measures and fails on, listed
+in `signoff/pending`, so `make signoff` ends with status 1 on that one own
+check. Every figure of `signoff-11` equals that of `signoff-10`, the same
+flow built in two passes. `signoff-11` was not run with `--release`: release
+1.0 (commit 9f7e787, `signoff-5`, SIGNOFF PASS) stays the last release.
 
 ## Release 1.0
 
@@ -68,7 +63,7 @@ Release 1.1 was built (`signoff-6`, from an empty build folder at
 signed off: `signoff-7` failed `record` alone, on one figure that the
 re-recording of `runs/signoff.csv` had left out. Its flow carries on,
 unchanged but for the items below, in the build of the verdict crossbar
-mend (`signoff-8`, `signoff-9`, `signoff-10`).
+mend (`signoff-8` to `signoff-11`).
 
 | Change | Result | Run |
 |---|---|---|
@@ -120,20 +115,21 @@ measure the core-clock skew over every sink, the SRAM clock pins included.
 | Item | Result | Run |
 |---|---|---|
 | Bench test `verdict_hold` (the backpressure run starts with it; the bench may hold twelve runs) | fails on the former crossbar at queue depths 4, 6 and 8 (no verdict for context 1308 on link 0 while link 3 withheld its credits with context 1980 waiting), passes on the mended one; every bench run passes at depths 6 and 8, and at depth 4 all but the workload run, whose 3,000 throughput check fails at 2,915 before and after the mend, as the specification's depth-4 figure (2.92) says | `verdict-hold-1` |
-| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-10` |
+| Mutants | 29 of 30 and 20 of 20; the test's order cases kill the two crossbar mutants that survived its first versions | `verdict-hold-1`, `signoff-10`, `signoff-11` |
 | Crossbar area at synthesis | 1,044.0 to 1,250.7 um2 (six row comparators a bank, the entries' age and same-context relations) | `verdict-hold-1` |
-| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-9`, `signoff-10` |
-| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,075.4 to 4,075.6 ps in capture at SS; `make check-clocks`: latest arrival 2,523.1 to 2,523.3 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-10` |
-| Core-clock skew over every sink | 87.3 ps at SS over the flops and the eight SRAM clock pins (SRAMs 398.4 to 424.5 ps, flops 410.2 to 485.7 ps): missed, listed in `signoff/pending`; the flops alone 75.6 ps (95.5 and 81.2 ps in `signoff-9`) | `signoff-10` |
-| Shift group 2 skew | 72.8 ps at SS (81.2 ps in `signoff-9`): the ECO's func pass places its clock-slew buffers before its skew trim, which then moves them up their branch like the clock stage's | `eco-order-2`, `signoff-10` |
-| Cell area | 8,475.8 um2 against release 1.1's goal of 8,500 (8,570.7 in `signoff-9`): the placement stage takes out the 392 BUFx16f that the placer's slew repair had strung in chains along `scan_en` and builds a clustered tree (at most 40 loads a BUFx4f, then 12 and 8): 268 BUFx4f and the few larger buffers that `repair_design` puts at its top; cell area at placement 8,028.8 to 7,935.8 um2 against `signoff-9`'s; on `signoff-9`'s placed database, with estimated wires, the tree took `scan_en` to the enables in 0.54 ns after the input delay, against 1.5 ns (`scan-tree-1`) | `scan-tree-1`, `signoff-10` |
-| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins; the slew stage guards setup at SS (cells on paths under 3 ps to the next faster flavour; none needed in `signoff-10`, which came out of the ECO route at +3.2 ps) and renames nets that bear a cell's name, then extracts the database again | `signoff-8`, `signoff-9`, `signoff-10` |
+| Shift and capture constraints | every clock gate's SE pin held at 0 in shift and the eight BIST bank gates' in capture, so no gate arc is disabled (the ECO passes stop if one is) | `signoff-9`, `signoff-10`, `signoff-11` |
+| `scan_en` to the shift mux selects | sign-off times the bound at the select inverters' inputs: slack 4,075.4 to 4,075.6 ps in capture at SS; `make check-clocks`: latest arrival 2,523.1 to 2,523.3 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-10`, `signoff-11` |
+| Core-clock skew over every sink | 87.3 ps at SS over the flops and the eight SRAM clock pins (SRAMs 398.4 to 424.5 ps, flops 410.2 to 485.7 ps): missed, listed in `signoff/pending`; the flops alone 75.6 ps (95.5 and 81.2 ps in `signoff-9`) | `signoff-10`, `signoff-11` |
+| Shift group 2 skew | 72.8 ps at SS (81.2 ps in `signoff-9`): the ECO's func pass places its clock-slew buffers before its skew trim, which then moves them up their branch like the clock stage's | `eco-order-2`, `signoff-10`, `signoff-11` |
+| Cell area | 8,475.8 um2 against release 1.1's goal of 8,500 (8,570.7 in `signoff-9`): the placement stage takes out the 392 BUFx16f that the placer's slew repair had strung in chains along `scan_en` and builds a clustered tree (at most 40 loads a BUFx4f, then 12 and 8): 268 BUFx4f and the few larger buffers that `repair_design` puts at its top; cell area at placement 8,028.8 to 7,935.8 um2 against `signoff-9`'s; on `signoff-9`'s placed database, with estimated wires, the tree took `scan_en` to the enables in 0.54 ns after the input delay, against 1.5 ns (`scan-tree-1`) | `scan-tree-1`, `signoff-10`, `signoff-11` |
+| Flow | the route and ECO stages let the clock gates go for `repair_design` (a crossbar net drives a gate's enable); the ECO shift pass mends D pins that shift times as well as SI pins; the slew stage guards setup at SS (cells on paths under 3 ps to the next faster flavour; none needed in `signoff-10`, which came out of the ECO route at +3.2 ps) and renames nets that bear a cell's name, then extracts the database again | `signoff-8`, `signoff-9`, `signoff-10`, `signoff-11` |
 
-`signoff-10` is the build from an empty folder at the committed crossbar
-text (745ee4d, which spells the logic of 84f70c6 with constant indices for
-Icarus Verilog; `xbar-equiv-1` proves the two equivalent) with the flow of
-de8e0c4, and `runs/signoff.csv` holds its figures. `signoff-8` and
-`signoff-9` are kept as records.
+`signoff-11` is one build from an empty folder at one commit (0950db4)
+with the committed crossbar text (745ee4d, which spells the logic of
+84f70c6 with constant indices for Icarus Verilog; `xbar-equiv-1` proves the
+two equivalent) and the flow of de8e0c4, and `runs/signoff.csv` holds its
+figures. `signoff-8`, `signoff-9` and `signoff-10` (the same flow in two
+passes, with the same figures) are kept as records.
 
 ## RTL freeze
 
@@ -145,43 +141,43 @@ failing test, written in its commit.
 
 ## Targets and results
 
-Figures of the routed block come from `signoff-10` (the layout of the
-verdict crossbar mend with the `scan_en` tree from an empty build folder,
-with its sign-off and own checks at de8e0c4), unless the row names another
+Figures of the routed block come from `signoff-11` (the layout of the
+verdict crossbar mend with the `scan_en` tree, one `make signoff` from an
+empty build folder at 0950db4), unless the row names another
 run. Release 1.0's figures are in
 `runs/signoff-5/record.rst` and release 1.1's in
 `runs/signoff-7/record.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-10` (bench `+test=workload +seed=1`) |
+| Sustained throughput, uniform contexts | 3,000 commands per 1000 cycles | 3,115 | `signoff-11` (bench `+test=workload +seed=1`) |
 | Throughput, every core returning each verdict credit two (three) cycles after its verdict | none stated | 2,816 to 2,845 (2,324 to 2,375) per 1000 cycles, seeds 1 to 3; the former crossbar 2,686 to 2,734 (2,162 to 2,216) | `throughput-1` (`scripts/throughput_late.sh`) |
-| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-10` (bench `+test=latency +seed=2`) |
-| Latency spread over banks | 0 | 0 | `signoff-10` |
-| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-10` (bench `+test=backpressure +seed=4`) |
-| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +4.3 ps (func, SS) | `signoff-10` |
-| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +5.4 ps (capture, FF), +7.0 ps at FF in func, mbist and shift, +24.7 ps at SS | `signoff-10` |
-| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,075.4 to 4,075.6 ps in capture at SS; `make check-clocks`: latest arrival 2,523.1 to 2,523.3 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-10` |
-| Clock-pin slew at TT | 60 ps | 54.2 ps | `signoff-10` |
-| Data slew at SS | 320 ps (Liberty) | met; worst 293.4 ps | `signoff-10` |
-| Core-clock skew at SS, every sink | 80 ps | 87.3 ps at SS over the flops and the eight SRAM clock pins (SRAMs 398.4 to 424.5 ps, flops 410.2 to 485.7 ps): missed, listed in `signoff/pending`; the flops alone 75.6 ps | `signoff-10` (`make check-clocks`) |
-| Skew per shift group at SS | 80 ps | 37.4, 56.8, 72.8, 37.1 ps | `signoff-10` (`make check-clocks`) |
-| Shift-group offset at SS | 1.0 ns within 100 ps | 1038.3, 1022.3, 930.0 ps; ring flops -33.7 ps from group 1 | `signoff-10` (`make check-clocks`) |
-| SLVT share of cells | at most 25% | 2.94% | `signoff-10` (`make check-cells`) |
-| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.10% (3,054 hold buffers; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-10` (`make check-cells`) |
-| Cell area | release 1.1 goal at most 8,500 um2 | 8,475.8 um2 (8,570.7 in `signoff-9`, 8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-10` |
-| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.56 mW | `signoff-10` |
-| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.0%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-10` |
-| Static IR drop, sign-off workload | 3% per rail | 2.08% VDD, 2.11% VSS at 98.56 mW | `signoff-10` |
-| Static IR drop, 1.25 x functional peak | 3% per rail | 2.05% VDD, 1.98% VSS (own check, measured activity) | `signoff-10` (`make ir-final`) |
-| Static IR drop, shift | 3% per rail | 0.61% VDD, 0.57% VSS (own check, all chains toggling) | `signoff-10` (`make ir-final`) |
-| DRC, LVS, routing | clean | 0 judged markers (70,223 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-10` |
-| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-10` |
-| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-10` (`make scan-sim-final`) |
-| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-10` (`make reset-sim`, `make reset-sim-final`) |
-| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-10` |
-| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-10` |
-| Cells | about 51,000 placed | 53,191 synthesized; 57,649 routed after the ECO | `signoff-10` |
+| Command-to-verdict latency | at most 12 cycles | 9 | `signoff-11` (bench `+test=latency +seed=2`) |
+| Latency spread over banks | 0 | 0 | `signoff-11` |
+| A link without verdict credits holds back no other link's verdict of another context | uncontended latency | 9 cycles in every case, every bank | `verdict-hold-1`, `signoff-11` (bench `+test=backpressure +seed=4`) |
+| Setup, every mode, SS, TT and FF, extracted, 5% OCV | met | met; worst +4.3 ps (func, SS) | `signoff-11` |
+| Hold, every mode, SS, TT and FF, every flop timed (the clock gates' arcs kept in shift and capture) | met | met; worst +5.4 ps (capture, FF), +7.0 ps at FF in func, mbist and shift, +24.7 ps at SS | `signoff-11` |
+| `scan_en` to the shift mux selects, capture, SS | within the 6.6 ns bound | sign-off times the bound at the select inverters' inputs: slack 4,075.4 to 4,075.6 ps in capture at SS; `make check-clocks`: latest arrival 2,523.1 to 2,523.3 ps at the B2 selects and inverter inputs against 6,600 ps | `signoff-11` |
+| Clock-pin slew at TT | 60 ps | 54.2 ps | `signoff-11` |
+| Data slew at SS | 320 ps (Liberty) | met; worst 293.4 ps | `signoff-11` |
+| Core-clock skew at SS, every sink | 80 ps | 87.3 ps at SS over the flops and the eight SRAM clock pins (SRAMs 398.4 to 424.5 ps, flops 410.2 to 485.7 ps): missed, listed in `signoff/pending`; the flops alone 75.6 ps | `signoff-11` (`make check-clocks`) |
+| Skew per shift group at SS | 80 ps | 37.4, 56.8, 72.8, 37.1 ps | `signoff-11` (`make check-clocks`) |
+| Shift-group offset at SS | 1.0 ns within 100 ps | 1038.3, 1022.3, 930.0 ps; ring flops -33.7 ps from group 1 | `signoff-11` (`make check-clocks`) |
+| SLVT share of cells | at most 25% | 2.94% | `signoff-11` (`make check-cells`) |
+| Hold buffers | under 8% of cell area; release 1.1 goal at most 4.0% | 2.10% (3,054 hold buffers; 2.12% in release 1.1, 7.39% in release 1.0) | `signoff-11` (`make check-cells`) |
+| Cell area | release 1.1 goal at most 8,500 um2 | 8,475.8 um2 (8,570.7 in `signoff-9`, 8,335.5 in release 1.1, 8,808.0 in release 1.0) | `signoff-11` |
+| Power at sign-off's workload | release 1.1 goal at most 99.2 mW | 98.56 mW | `signoff-11` |
+| Utilization, aspect, outline | 53% within 1 point, 1.39 to 1.41, 231.768 x 165.510 um | 53.0%, 1.4003, 231.768 x 165.510 um (38,359.9 um2) | `signoff-11` |
+| Static IR drop, sign-off workload | 3% per rail | 2.08% VDD, 2.11% VSS at 98.56 mW | `signoff-11` |
+| Static IR drop, 1.25 x functional peak | 3% per rail | 2.05% VDD, 1.98% VSS (own check, measured activity) | `signoff-11` (`make ir-final`) |
+| Static IR drop, shift | 3% per rail | 0.61% VDD, 0.57% VSS (own check, all chains toggling) | `signoff-11` (`make ir-final`) |
+| DRC, LVS, routing | clean | 0 judged markers (70,223 markers in the rules that stock blocks break are not judged); LVS traced; 0 router violations | `signoff-11` |
+| BIST on the final netlist | passes, fault-injected runs included | `gatesim` 24 of 24: the twelve runs on the final and the synthesized netlist, the BIST runs with injected SRAM faults among them | `signoff-11` |
+| Scan chains | 16, within 1% | 16 chains of 602 to 603 flops (9,633); shift and capture through all 16 on the routed netlist (window edges pass, the early switch fails as it must) | `signoff-11` (`make scan-sim-final`) |
+| Four-state reset | no unknown control output | none, on the RTL and on the routed netlist | `signoff-11` (`make reset-sim`, `make reset-sim-final`) |
+| Bench mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is bank 0's idle flag held high at the BIST controller | `signoff-11` |
+| Coverage | 90% lines and branches | 100% lines and branches, 1 point excluded with its reason | `signoff-11` |
+| Cells | about 51,000 placed | 53,191 synthesized; 57,649 routed after the ECO | `signoff-11` |
 
 Figures from the SS corner rest on the macro's typical-only timing view
 with a 10% derate, so they are estimates, and so are the drop figures,
@@ -205,17 +201,14 @@ bad input (`make reset-sim-fault`, `reset-sim-final-fault`,
 the scan simulation). Setup and hold are met in every mode and corner, with every flop
 timed in shift and capture, and so are slew, the shift-group skews and
 offsets, the grid, both drop analyses in both modes, routing, DRC, LVS and
-the outline, and both release 1.1 goals (`signoff-10`). The ECO stage repairs hold in capture and shift
+the outline, and both release 1.1 goals (`signoff-11`, SIGNOFF PASS). The ECO stage repairs hold in capture and shift
 from the input ports, buffers a long data net that the earlier repairs
 missed, and moves the clock stage's leaf-slew buffers up their branches.
 
 Open: the core-clock skew over every sink, 87.3 ps at SS against 80 (the
-flops alone 75.6 ps), in `signoff/pending` (`signoff-10`). Not done: one
-`make signoff` from an empty build folder at one commit that gives SIGNOFF
-PASS. `signoff-10`'s own sign-off failed `goals` on the stale pending row
-alone, and its build ran its slew stage and what follows twice, the second
-time at de8e0c4 (see its record), so it is no single build from empty at
-one commit.
+flops alone 75.6 ps), in `signoff/pending` (`signoff-11`); the project's
+clock check fails on it, so `make signoff` ends with status 1 although the
+sign-off command gives SIGNOFF PASS.
 
 Known weaknesses:
 
@@ -240,7 +233,7 @@ Known weaknesses:
 - The capture constraints bound `scan_en` at the input of each shift mux's
   select inverter. The timer warns on reading them that these pins are no
   valid endpoints (STA-1551) and still times the bound there as internal
-  path endpoints (`signoff-10`). The selects themselves sit behind the
+  path endpoints (`signoff-11`). The selects themselves sit behind the
   constants that keep the shift muxes on `scan_clk`, so `make
   check-clocks` measures the B2 selects and the inverter inputs with the
   tap inputs held low instead; the inverter's own delay is in neither.
@@ -274,7 +267,7 @@ Known weaknesses:
   its bank's pipeline flops at SS by design, for the hold of the SRAM
   inputs and the read data's time into UPDATE, so the core-clock skew over
   every sink, SRAM clock pins included, misses 80 ps (87.3 ps at SS against
-  80 in `signoff-10`, where the flops alone spread 75.6 ps; 95.5 ps in
+  80 in `signoff-10` and `signoff-11`, where the flops alone spread 75.6 ps; 95.5 ps in
   `signoff-9`; 98.4 ps in `signoff-8`, where the flops alone spread 49.4
   ps). A smaller lead costs hold buffers at the SRAM inputs and read time;
   it has not been tried.
@@ -285,10 +278,12 @@ Known weaknesses:
   the flow's own clustering, not by the clock tree builder, and its
   arrivals are not balanced: the enables see `scan_en` between the hold
   and setup bounds of capture, with hold at least +24.7 ps at SS and +5.4
-  ps at FF over every endpoint in `signoff-10`.
-- The ECO route needed three attempts in `signoff-10` (DRT-1231 on a
-  different SI pin in each of the first two), where it had needed two in
-  every earlier build; the script allows four.
+  ps at FF over every endpoint in `signoff-11`.
+- The ECO route needed three attempts in `signoff-10` and again in
+  `signoff-11` (DRT-1231 on the same two SI pins, a different one in each
+  of the first two; about 60 of its 106 minutes), where it had needed two
+  in every earlier build; the script allows four. The cause of DRT-1231
+  was not found.
 - The crossing check takes the reset pins in shift and capture on the
   reason of their entry alone (scheme `other`, not verified): there the
   tester drives them as timed inputs and each synchronizer's first stage
@@ -304,9 +299,9 @@ Known weaknesses:
   activity to the powers that the check sets (`ir-floor-1`). That rests on
   the solve being linear, which the check tests on every run with a case at
   half power (within 0.001 mV on `signoff-5`, `signoff-7`,
-  `signoff-8`, `signoff-9` and `signoff-10`). At 100 mW the own check reads
+  `signoff-8` to `signoff-11`). At 100 mW the own check reads
   1.93% VDD and 1.94% VSS where sign-off's `ir` reads 2.08% and 2.11% at
-  98.56 mW (`signoff-10`; 1.94/1.94 against 2.09/2.11 in `signoff-9`); the
+  98.56 mW (`signoff-11`, as `signoff-10`; 1.94/1.94 against 2.09/2.11 in `signoff-9`); the
   gap of 0.1 to 0.25 points is not explained. The power
   that the check loads was compared by part with sign-off's (`power-1`,
   each part within 6%); the solvers' feeds and the macros' power placement
